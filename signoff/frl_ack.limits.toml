@@ -1,0 +1,33 @@
+# Crockett-FRL ACK builder partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 38000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# SRAM power is an estimate of the specification, 4 mW a macro
+[power]
+macro_mw.fakeram7_64x256 = 4.0
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.9434
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "clk_ring"
+modes = ["func"]
+period_ns = 8.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
