@@ -1,0 +1,17 @@
+// Integrated clock gate with scan test enable
+
+module frl_clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clock
+);
+
+  ICGx1_ASAP7_75t_R gate_cell (
+    .CLK  (clock),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clock)
+  );
+
+endmodule

@@ -1,0 +1,25 @@
+// Profile memory, one fakeregfile_32x46
+
+module frl_mem_profile (
+  input  logic        clock,
+  input  logic        read_enable,
+  input  logic [4:0]  read_address,
+  output logic [45:0] read_data,
+  input  logic        write_enable,
+  input  logic [4:0]  write_address,
+  input  logic [45:0] write_data
+);
+
+  fakeregfile_32x46 u_macro (
+    .rclk      (clock),
+    .wclk      (clock),
+    .ren_in    (read_enable),
+    .wen_in    (write_enable),
+    .raddr_in  (read_address),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({46{1'b1}}),
+    .rdata_out (read_data)
+  );
+
+endmodule
