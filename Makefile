@@ -1,0 +1,110 @@
+# Crockett-FRL build, checks and sign-off
+
+# Stage environment
+#   DESIGN        level being built
+#   BUILD         its build folder
+#   PLATFORM_DIR  ASAP7 platform
+#   LIB_DIR       unpacked slow-corner Liberty
+#   FLOW_HOME     flow installation, from the machine
+
+LEVELS := frl_bank frl_ack frl_top
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := build/lib
+THREADS := 4
+PYTHON := python3
+STAGE := $(PYTHON) scripts/stage.py
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+stage_env = env DESIGN=$(1) BUILD=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) TMPDIR=/tmp
+
+.PHONY: test lint libs check-frl_bank $(foreach level,$(LEVELS),synth-$(level) synth-timing-$(level) floorplan-$(level) place-$(level) bench-$(level) early-$(level)) abstract-frl_bank abstract-frl_ack
+.DELETE_ON_ERROR:
+
+# Continuous integration
+# The three bench checks build the same bench, so they run side by side
+# under make -j with the flow of the bank.
+test: lint bench-frl_bank bench-frl_ack bench-frl_top early-frl_bank early-frl_ack early-frl_top check-frl_bank
+
+# RTL lint
+# The kit's flop and clock gate models stand in for the cells that the RTL
+# instantiates. We waive their own warnings, and the missing timescales that
+# their timescale makes Verilator report in our files.
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+lint:
+	mkdir -p build
+	printf '`verilator_config\nlint_off -file "%s"\n' $(CELL_MODELS) > build/lint.vlt
+	for level in $(LEVELS); do \
+	  verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module $$level \
+	    build/lint.vlt rtl/*.sv macros/*.v -v $(CELL_MODELS) || exit 1; \
+	done
+
+# Liberty
+# Yosys's ABC reads no compressed Liberty, so the slow corner is unpacked once.
+libs: $(LIB_DIR)/.unpacked
+
+$(LIB_DIR)/.unpacked:
+	mkdir -p $(LIB_DIR)
+	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*; do \
+	  zcat -f $$lib > $(LIB_DIR)/$$(basename $$lib .gz); \
+	done
+	touch $@
+
+# Synthesis
+RTL := $(sort $(wildcard rtl/*.sv))
+SYNTH_INPUTS := $(RTL) flow/synth.tcl flow/synth_carry.v constraints/frl_common.sdc
+
+$(foreach level,$(LEVELS),synth-$(level)): synth-%: libs
+	@$(STAGE) --stamp build/$*/synth.stamp --log build/$*/synth.log --inputs $(SYNTH_INPUTS) \
+	  --outputs build/$*/synth.v build/$*/synth.stat -- $(call stage_env,$*) yosys -c flow/synth.tcl
+
+$(foreach level,$(LEVELS),synth-timing-$(level)): synth-timing-%: synth-%
+	$(call stage_env,$*) sta -no_init -no_splash -exit flow/synth_timing.tcl
+
+# Floorplan
+# The physical scripts share flow/platform.tcl and flow/scan.tcl. The top's
+# floorplan also reads the partitions' abstracts.
+PHYSICAL_INPUTS := flow/platform.tcl flow/scan.tcl
+CONSTRAINTS = constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/frl_common.sdc constraints/frl_async.sdc
+ABSTRACTS := $(foreach partition,frl_bank frl_ack,build/$(partition)/$(partition).lef build/$(partition)/$(partition).ss.lib)
+
+# physical_stage LEVEL, STAGE, INPUT, OUTPUTS, MORE INPUTS
+physical_stage = $(STAGE) --stamp build/$(1)/$(2).stamp --log build/$(1)/$(2).log \
+  --inputs $(3) flow/$(2).tcl $(PHYSICAL_INPUTS) $(5) --outputs $(4) \
+  -- $(call stage_env,$(1)) $(OPENROAD) flow/$(2).tcl
+
+floorplan-frl_bank floorplan-frl_ack: floorplan-%: synth-%
+floorplan-frl_top: synth-frl_top abstract-frl_bank abstract-frl_ack
+
+$(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%:
+	@$(call physical_stage,$*,floorplan,build/$*/synth.v,build/$*/1_floorplan.odb,$(if $(filter frl_top,$*),$(ABSTRACTS)))
+	@$(call physical_stage,$*,macros,build/$*/1_floorplan.odb,build/$*/1_2_macros.odb)
+	@$(call physical_stage,$*,pins,build/$*/1_2_macros.odb,build/$*/1_3_pins.odb,flow/pin_order.txt)
+	@$(call physical_stage,$*,tapcell,build/$*/1_3_pins.odb,build/$*/1_4_tapcell.odb)
+	@$(call physical_stage,$*,pdn,build/$*/1_4_tapcell.odb,build/$*/1_5_pdn.odb)
+
+# Placement
+$(foreach level,$(LEVELS),place-$(level)): place-%: floorplan-%
+	@$(call physical_stage,$*,place,build/$*/1_5_pdn.odb,build/$*/2_place.odb,$(call CONSTRAINTS,$*))
+
+# Partition abstracts for the top
+abstract-frl_bank abstract-frl_ack: abstract-%: place-%
+	@$(call physical_stage,$*,abstract,build/$*/2_place.odb,build/$*/$*.lef build/$*/$*.ss.lib,$(call CONSTRAINTS,$*))
+
+# Sign-off
+# Each run writes to a folder of its own, so that the whole sign-off run of a
+# level keeps build/signoff/NAME.
+SIGNOFF := signoff run -j $(THREADS)
+
+$(foreach level,$(LEVELS),bench-$(level)): bench-%:
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
+
+early-frl_bank: place-frl_bank
+	$(SIGNOFF) signoff/frl_bank.toml --early build/frl_bank/2_place.odb --out build/signoff/frl_bank.early
+
+early-frl_ack early-frl_top: early-%: synth-%
+	$(SIGNOFF) signoff/$*.toml --early build/$*/synth.v --out build/signoff/$*.early
+
+# Floorplan and scan targets
+check-frl_bank: place-frl_bank
+	$(PYTHON) scripts/check_floorplan.py frl_bank

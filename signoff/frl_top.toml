@@ -1,0 +1,105 @@
+# Sign-off of the top level
+include = "signoff/frl_top.limits.toml"
+design = "designs/frl_top.json"
+
+[files]
+synth = "build/frl_top/synth.v"
+odb = "build/frl_top/6_final.odb"
+gds = "build/frl_top/6_final.gds"
+
+# Port budgets of the scan pins in functional mode, and drivers and loads
+# of the pins that the specification's budgets leave out
+[[timing.port]]
+name = ["scan_in[0]", "scan_out[0]", "scan_in[2]", "scan_out[2]", "scan_in[6]", "scan_out[6]", "scan_in[10]", "scan_out[10]", "scan_in[14]", "scan_out[14]", "scan_in[18]", "scan_out[18]"]
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2358]
+output_ns = [0.0, 0.2358]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/frl_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frl_top.shift.sdc"]
+
+# Hardened partitions
+[[macro]]
+name = "frl_bank"
+lef = "build/frl_bank/frl_bank.lef"
+gds = "build/frl_bank/6_final.gds"
+lib = { slow = "build/frl_bank/frl_bank.ss.lib", typical = "build/frl_bank/frl_bank.tt.lib", fast = "build/frl_bank/frl_bank.ff.lib" }
+
+[[macro]]
+name = "frl_ack"
+lef = "build/frl_ack/frl_ack.lef"
+gds = "build/frl_ack/6_final.gds"
+lib = { slow = "build/frl_ack/frl_ack.ss.lib", typical = "build/frl_ack/frl_ack.tt.lib", fast = "build/frl_ack/frl_ack.ff.lib" }
+
+# Memories inside the partitions
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the physical stages swap the top's own flops, synchronisers aside, for scan flops and stitch its two chains after placement; the partitions' chains pass straight through"
+
+# Descriptor fields that the block does not use
+[[allow]]
+what = "unread_input"
+names = ["desc_data[147]", "desc_data[148]", "desc_data[149]", "desc_data[150]", "desc_data[151]", "desc_data[152]", "desc_data[153]", "desc_data[154]", "desc_data[155]", "desc_data[156]", "desc_data[157]", "desc_data[158]", "desc_data[159]", "desc_data[160]", "desc_data[161]", "desc_data[162]", "desc_data[163]", "desc_data[164]", "desc_data[165]", "desc_data[166]", "desc_data[167]", "desc_data[168]", "desc_data[169]", "desc_data[170]", "desc_data[171]", "desc_data[172]", "desc_data[173]", "desc_data[174]", "desc_data[175]", "desc_data[176]", "desc_data[177]", "desc_data[178]", "desc_data[179]", "desc_data[180]", "desc_data[181]", "desc_data[182]", "desc_data[183]", "desc_data[184]", "desc_data[185]", "desc_data[186]", "desc_data[187]", "desc_data[188]", "desc_data[189]", "desc_data[190]", "desc_data[191]"]
+reason = "descriptor bits 191:147 are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[91]", "desc_data[92]", "desc_data[93]", "desc_data[94]", "desc_data[95]", "desc_data[96]", "desc_data[97]", "desc_data[98]", "desc_data[99]", "desc_data[100]", "desc_data[101]", "desc_data[102]", "desc_data[103]", "desc_data[104]", "desc_data[105]", "desc_data[106]"]
+reason = "the TCP window is carried by the parser but not used"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[107]", "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]"]
+reason = "the rate limiter and the tarpit act on SYN and RST alone, so FIN, PSH, ACK, URG, ECE and CWR are not used"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+reason = "each reset pin goes straight into the two-flop synchronisers of the top and of every partition"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_ring_node.request_reg", "*u_ring_node.closed_seen_reg", "*ring_reset*.reset_n_second_reg", "*u_ring_node.acknowledge_reg", "*u_ring_node.core_ready_reg"]
+reason = "the ring node's request, acknowledge, open and closed levels and the synchronised ring reset each cross in a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_ring_node.request_write_reg", "*u_ring_node.request_address*", "*u_ring_node.request_data*", "*u_ring_node.acknowledge_data*"]
+reason = "held handshake data: the core side takes the request fields only after the request has passed its synchroniser, and the ring side takes the read data only after the acknowledge has"
