@@ -11,7 +11,8 @@
     "rtl/frl_reset_sync.sv",
     "rtl/frl_ring_crossing.sv",
     "rtl/frl_ring_node.sv",
-    "rtl/frl_sync.sv"
+    "rtl/frl_sync.sv",
+    "rtl/frl_event_counter.sv"
   ],
   "inc": [],
   "clocks": [

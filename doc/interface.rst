@@ -350,7 +350,8 @@ Registers
 Addresses are register numbers on the ring (byte 2 and 3 of a frame). Every
 register is 32 bits. Unused bits read 0 and ignore writes. A read or write of
 an address not listed returns done with data 0 and has no effect. Counters
-count modulo 2^32, are read only, and are cleared by the core reset. Every
+count modulo 2^32, are read only, and are cleared by the core reset. A
+counter shows an event from the second cycle after it. Every
 register is in clk_core and cleared by the core reset, never by the ring
 reset.
 

@@ -30,7 +30,10 @@ top    frl_top    11,000 own       the five partitions
 
 Each memory sits behind a wrapper (frl_mem_*) with its own behavioural model
 of the macro. ACK_LANES is a parameter of frl_ack with its default in the
-RTL, since the top instantiates the partitions without overrides.
+RTL, since the top instantiates the partitions without overrides. The trial
+synthesis gave 21,888 cells with one lane and 22,899 with two, so the default
+is one lane, the count nearest the plan's 19,000 (the run record of the trial
+synthesis has the figures).
 
 Top
 ---
@@ -125,9 +128,10 @@ stalls and takes one operation a cycle, k stays valid down the pipe:
 - at B7 the tokens, flag and slot come from the operation k ahead, whose new
   values sit in a six-deep history of the lane's results (B8 for k = 1).
 
-Only the k = 1 case is a one-cycle loop: B8's tokens back into B7's add.
-The select is decoded from k well before B7, so the loop holds one mux level,
-one carry chain and the final select.
+Only the k = 1 case is a one-cycle loop: B7's own result is selected back
+into the entry register in front of B7 at the end of the cycle. That select
+is known a cycle early, so its fanout stays off the loop, which holds one mux
+level, one carry chain and the final select.
 
 Refill and limit arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,8 +192,9 @@ Tarpit unit
 ~~~~~~~~~~~
 
 The tarpit memory (256 x 128, one port) holds one entry for each slot. The
-unit takes one update at a time: read at B8, compute at B9, write at B10,
-then free again. A free map of 256 bits tracks the slots, and a
+unit takes one update at a time: read at B8, decide at B9, write at B10
+(the retry and age increments are made in the write cycle from the
+registered decisions), then free again. A free map of 256 bits tracks the slots, and a
 priority encoder offers the lowest free slot one cycle ahead. Since at most
 one slot is taken every three cycles, the offer is always ready again in
 time.

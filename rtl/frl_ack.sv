@@ -6,7 +6,7 @@
 // leave in job order on the egress bus.
 
 module frl_ack #(
-  parameter int ACK_LANES = 2
+  parameter int ACK_LANES = 1
 ) (
   input  logic         clk_core,
   input  logic         clk_ring,

@@ -5,7 +5,7 @@
 // frame's first beat and then its second, and holds each under ack_ready.
 
 module frl_ack_egress #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                   clk_core,
   input  logic                   core_reset,

@@ -56,33 +56,34 @@ module frl_ack_jobs (
   // or before the expiry line, now - JOB_TIMEOUT - 1. A timed-out job leaves
   // within a cycle or two, so no job gets older than 2^16 ticks, the
   // difference stays in the signed 17-bit range and its sign decides.
+  // The tick flag is set a cycle ahead, as prescale reaches 62, so that the
+  // sums below start at flops.
   logic [5:0]  prescale;
+  logic        tick;
   logic [16:0] now;
-  logic [16:0] now_next;
   logic [16:0] expiry_line;
-
-  assign now_next = now + 17'(prescale == 6'd63);
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       prescale <= '0;
+      tick <= 1'b0;
       now <= '0;
     end else begin
       prescale <= prescale + 6'd1;
-      now <= now_next;
+      tick <= prescale == 6'd62;
+      now <= now + 17'(tick);
     end
   end
 
-  // now_next - JOB_TIMEOUT - 1, written as one sum with the tick as carry
+  // The next now - JOB_TIMEOUT - 1, written as one sum with the tick as carry
   always_ff @(posedge clk_core) begin
-    expiry_line <= now + {1'b1, ~job_timeout} + 17'(prescale == 6'd63);
+    expiry_line <= now + {1'b1, ~job_timeout} + 17'(tick);
   end
 
   // Waiting jobs
   // The pointers carry a wrap bit, so that 64 waiting jobs and none differ.
   logic [6:0]   tail;
   logic [6:0]   oldest;
-  logic [6:0]   oldest_next;
   logic [160:0] entry_data [64];
 
   for (genvar index = 0; index < 64; index++) begin : entry
@@ -158,6 +159,7 @@ module frl_ack_jobs (
   logic          comparing;
   logic          malformed;
   logic          single_beat;
+  logic          compare_ready;
   logic          candidate_hit;
   logic          candidate_miss;
   logic          header_drop;
@@ -170,8 +172,9 @@ module frl_ack_jobs (
   assign comparing = header_state == HEADER_SECOND && hdr_valid && hdr_last;
   assign malformed = header_state == HEADER_SECOND && hdr_valid && !hdr_last;
   assign single_beat = header_state == HEADER_FIRST && hdr_valid && hdr_ready && hdr_last;
-  assign candidate_hit = comparing && candidate_valid && candidate_match && !timeout_candidate;
-  assign candidate_miss = comparing && candidate_valid && !candidate_match && !timeout_candidate;
+  assign compare_ready = comparing && candidate_valid && !timeout_candidate;
+  assign candidate_hit = compare_ready && candidate_match;
+  assign candidate_miss = compare_ready && !candidate_match;
   assign header_drop = comparing && !candidate_valid && !select_ready;
   assign header_mismatch = single_beat || malformed || header_drop;
 
@@ -185,20 +188,22 @@ module frl_ack_jobs (
   logic [16:0] oldest_tick;
   logic        oldest_tick_valid;
   logic        oldest_expired;
+  logic        timeout_oldest_due;
   logic        timeout_oldest;
   logic        timeout_drop;
 
   assign candidate_at_oldest = candidate_valid && candidate_index == oldest;
   assign timeout_candidate = candidate_at_oldest && candidate_expired;
   assign oldest_expired = $signed(expiry_line - oldest_tick) >= 17'sd0;
-  assign timeout_oldest = oldest_tick_valid && oldest_expired && !candidate_at_oldest && !candidate_hit;
+  assign timeout_oldest_due = oldest_tick_valid && oldest_expired && !candidate_at_oldest;
+  assign timeout_oldest = timeout_oldest_due && !candidate_hit;
   assign timeout_drop = timeout_candidate || timeout_oldest;
   assign job_timed_out = timeout_drop;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       oldest_tick_valid <= 1'b0;
-    end else if (candidate_hit || header_drop || timeout_drop) begin
+    end else if (candidate_hit || header_drop || timeout_candidate || timeout_oldest_due) begin
       oldest_tick_valid <= 1'b0;
     end else if (candidate_at_oldest) begin
       oldest_tick_valid <= 1'b1;
@@ -212,19 +217,22 @@ module frl_ack_jobs (
   end
 
   // Candidate walk
+  // The header beat arrives late in the cycle, so the compare reaches the
+  // walk registers through one final select between the outcome of a match
+  // and the outcome without one.
+  logic [6:0] after_candidate;
+  logic [6:0] oldest_unmatched;
+  logic       restart_unmatched;
+  logic       load_unmatched;
+
   assign candidate_load = candidate_miss || timeout_candidate || (!candidate_valid && select_ready);
   assign header_paired = candidate_hit;
   assign jobs_passed = candidate_index[5:0] - oldest[5:0];
 
-  always_comb begin
-    if (candidate_hit) begin
-      oldest_next = candidate_index + 7'd1;
-    end else if (timeout_drop) begin
-      oldest_next = oldest + 7'd1;
-    end else begin
-      oldest_next = oldest;
-    end
-  end
+  assign after_candidate = candidate_index + 7'd1;
+  assign oldest_unmatched = (timeout_candidate || timeout_oldest_due) ? oldest + 7'd1 : oldest;
+  assign restart_unmatched = header_drop || timeout_oldest_due;
+  assign load_unmatched = compare_ready || timeout_candidate || (!candidate_valid && select_ready);
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
@@ -232,13 +240,17 @@ module frl_ack_jobs (
       select <= '0;
       candidate_index <= '0;
       candidate_valid <= 1'b0;
+    end else if (candidate_hit) begin
+      oldest <= after_candidate;
+      select <= after_candidate;
+      candidate_valid <= 1'b0;
     end else begin
-      oldest <= oldest_next;
+      oldest <= oldest_unmatched;
 
-      if (candidate_hit || header_drop || timeout_oldest) begin
-        select <= oldest_next;
+      if (restart_unmatched) begin
+        select <= oldest_unmatched;
         candidate_valid <= 1'b0;
-      end else if (candidate_load) begin
+      end else if (load_unmatched) begin
         select <= select + 7'(select_ready);
         candidate_index <= select;
         candidate_valid <= select_ready;
@@ -288,13 +300,17 @@ module frl_ack_jobs (
         end
 
         HEADER_SECOND: begin
-          if (malformed) begin
-            header_state <= HEADER_SKIP;
-            hdr_ready <= 1'b1;
-          end else if (candidate_hit || header_drop) begin
+          if (candidate_hit) begin
             header_state <= HEADER_ACCEPT;
             hdr_ready <= 1'b1;
-            write_pending <= candidate_hit;
+            write_pending <= 1'b1;
+          end else if (malformed) begin
+            header_state <= HEADER_SKIP;
+            hdr_ready <= 1'b1;
+          end else if (header_drop) begin
+            header_state <= HEADER_ACCEPT;
+            hdr_ready <= 1'b1;
+            write_pending <= 1'b0;
           end
         end
 
@@ -338,22 +354,26 @@ module frl_ack_jobs (
   end
 
   // Slot releases
-  // The slots released in a cycle are counted first and added to the
-  // pending count in the next, which keeps the compare and timeout decisions
-  // away from the longer sum.
-  logic [6:0] freed;
+  // The slots released in a cycle are counted first, those passed by a match
+  // apart from the single ones, and added to the pending count in the next
+  // cycle. That keeps the compare, the timeout and ack_ready away from the
+  // longer sum.
+  logic [5:0] freed_passed;
+  logic [1:0] freed_single;
   logic [6:0] free_pending;
   logic [6:0] free_total;
 
-  assign free_total = free_pending + freed;
+  assign free_total = free_pending + 7'(freed_passed) + 7'(freed_single);
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      freed <= '0;
+      freed_passed <= '0;
+      freed_single <= '0;
       free_pending <= '0;
       free_valid <= 1'b0;
     end else begin
-      freed <= (candidate_hit ? 7'(jobs_passed) : 7'd0) + 7'(timeout_drop) + 7'(frame_sent);
+      freed_passed <= candidate_hit ? jobs_passed : 6'd0;
+      freed_single <= 2'(timeout_drop) + 2'(frame_sent);
       free_valid <= free_total != 7'd0;
       free_pending <= free_total - 7'(free_total != 7'd0);
     end

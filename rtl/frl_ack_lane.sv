@@ -84,8 +84,11 @@ module frl_ack_lane (
   // Frame fields, in header byte order
   logic [95:0] macs;
   logic [15:0] ethertype;
+  logic [7:0]  version;
   logic [7:0]  service;
   logic [15:0] identification;
+  logic [15:0] fragment;
+  logic [15:0] protocol;
   logic [63:0] addresses;
   logic [31:0] ports;
   logic [63:0] numbers;
@@ -102,51 +105,71 @@ module frl_ack_lane (
   always_ff @(posedge frame_clock) begin
     macs <= first_data[95:0];
     ethertype <= first_data[111:96];
+    version <= first_data[119:112];
     service <= first_data[127:120];
     identification <= first_data[159:144];
+    fragment <= first_data[175:160];
+    protocol <= first_data[191:176];
     addresses <= {second_data[15:0], first_data[255:208]};
     ports <= second_data[47:16];
     numbers <= second_data[111:48];
     window <= second_data[143:128];
   end
 
+  // Checksum steps
+  // Each checksum adds two words a step. The words for the next step are
+  // registered a cycle ahead, the first pair straight from the macro
+  // outputs, so that every sum starts at flops.
+  logic ip_adding;
+  logic ip_folding;
+  logic tcp_adding;
+  logic tcp_folding;
+
+  assign ip_adding = full && step <= 3'd2;
+  assign ip_folding = full && (step == 3'd3 || step == 3'd4);
+  assign tcp_adding = full && step <= 3'd5;
+  assign tcp_folding = full && step == 3'd6;
+
   // IPv4 checksum
   // The new words are 0x45 with the type of service, 40, 0x4000 and 0x4006.
   // The type of service cancels against the old word, and the new words with
   // that remainder add up to 0xC62D, so we add the inverted old words and the
-  // inverted version byte to it. The terms come straight from the macro
-  // outputs, which hold them for the capture cycle and the one after.
-  logic [15:0] version_term;
-  logic [15:0] length_term;
-  logic [15:0] fragment_term;
-  logic [15:0] protocol_term;
-  logic [15:0] checksum_term;
+  // inverted version byte to it, and fold the sum twice.
   logic [18:0] ip_sum;
-  logic [18:0] ip_next;
+  logic [15:0] ip_first;
+  logic [15:0] ip_second;
   logic [15:0] ip_checksum;
 
-  assign version_term = {~first_data[119:112], 8'h00};
-  assign length_term = ~word(first_data[143:128]);
-  assign fragment_term = ~word(first_data[175:160]);
-  assign protocol_term = ~word(first_data[191:176]);
-  assign checksum_term = ~word(first_data[207:192]);
-
-  always_comb begin
-    ip_next = ip_sum;
+  always_ff @(posedge clk_core) begin
     if (capture) begin
-      ip_next = 19'h0C62D + {3'd0, checksum_term} + {3'd0, length_term} + {3'd0, version_term};
-    end else if (full) begin
+      ip_first <= ~word(first_data[207:192]);
+      ip_second <= ~word(first_data[143:128]);
+    end else begin
       case (step)
-        3'd0: ip_next = ip_sum + {3'd0, fragment_term} + {3'd0, protocol_term};
-        3'd1: ip_next = {3'd0, ip_sum[15:0]} + {16'd0, ip_sum[18:16]};
-        3'd2: ip_next = {3'd0, ip_sum[15:0]} + {18'd0, ip_sum[16]};
-        default: ip_next = ip_sum;
+        3'd0: begin
+          ip_first <= ~word(fragment);
+          ip_second <= ~word(protocol);
+        end
+        3'd1: begin
+          ip_first <= {~version, 8'h00};
+          ip_second <= '0;
+        end
+        default: begin
+          ip_first <= '0;
+          ip_second <= '0;
+        end
       endcase
     end
   end
 
   always_ff @(posedge clk_core) begin
-    ip_sum <= ip_next;
+    if (capture) begin
+      ip_sum <= 19'h0C62D;
+    end else if (ip_adding) begin
+      ip_sum <= ip_sum + {3'd0, ip_first} + {3'd0, ip_second};
+    end else if (ip_folding) begin
+      ip_sum <= {3'd0, ip_sum[15:0]} + {16'd0, ip_sum[18:16]};
+    end
   end
 
   assign ip_checksum = ~ip_sum[15:0];
@@ -155,54 +178,52 @@ module frl_ack_lane (
   // The pseudo-header's protocol and length and the new data offset and
   // flags add up to 0x502A. The urgent pointer and the checksum are 0.
   logic [19:0] tcp_sum;
-  logic [19:0] tcp_base;
   logic [15:0] tcp_first;
   logic [15:0] tcp_second;
   logic [15:0] tcp_folded;
   logic [15:0] tcp_checksum;
 
-  always_comb begin
-    tcp_base = tcp_sum;
-    tcp_first = '0;
-    tcp_second = '0;
-    case (step)
-      3'd0: begin
-        tcp_base = 20'h0502A;
-        tcp_first = word(addresses[15:0]);
-        tcp_second = word(addresses[31:16]);
-      end
-      3'd1: begin
-        tcp_first = word(addresses[47:32]);
-        tcp_second = word(addresses[63:48]);
-      end
-      3'd2: begin
-        tcp_first = word(ports[15:0]);
-        tcp_second = word(ports[31:16]);
-      end
-      3'd3: begin
-        tcp_first = word(numbers[15:0]);
-        tcp_second = word(numbers[31:16]);
-      end
-      3'd4: begin
-        tcp_first = word(numbers[47:32]);
-        tcp_second = word(numbers[63:48]);
-      end
-      3'd5: begin
-        tcp_first = word(window);
-      end
-      3'd6: begin
-        tcp_base = {4'd0, tcp_sum[15:0]};
-        tcp_first = {12'd0, tcp_sum[19:16]};
-      end
-      default: begin
-        tcp_base = tcp_sum;
-      end
-    endcase
+  always_ff @(posedge clk_core) begin
+    if (capture) begin
+      tcp_first <= word(first_data[223:208]);
+      tcp_second <= word(first_data[239:224]);
+    end else begin
+      case (step)
+        3'd0: begin
+          tcp_first <= word(addresses[47:32]);
+          tcp_second <= word(addresses[63:48]);
+        end
+        3'd1: begin
+          tcp_first <= word(ports[15:0]);
+          tcp_second <= word(ports[31:16]);
+        end
+        3'd2: begin
+          tcp_first <= word(numbers[15:0]);
+          tcp_second <= word(numbers[31:16]);
+        end
+        3'd3: begin
+          tcp_first <= word(numbers[47:32]);
+          tcp_second <= word(numbers[63:48]);
+        end
+        3'd4: begin
+          tcp_first <= word(window);
+          tcp_second <= '0;
+        end
+        default: begin
+          tcp_first <= '0;
+          tcp_second <= '0;
+        end
+      endcase
+    end
   end
 
   always_ff @(posedge clk_core) begin
-    if (full && !capture && step != 3'd7) begin
-      tcp_sum <= tcp_base + {4'd0, tcp_first} + {4'd0, tcp_second};
+    if (capture) begin
+      tcp_sum <= 20'h0502A;
+    end else if (tcp_adding) begin
+      tcp_sum <= tcp_sum + {4'd0, tcp_first} + {4'd0, tcp_second};
+    end else if (tcp_folding) begin
+      tcp_sum <= {4'd0, tcp_sum[15:0]} + {16'd0, tcp_sum[19:16]};
     end
   end
 

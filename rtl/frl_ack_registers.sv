@@ -1,7 +1,7 @@
 // ACK node registers
 
 module frl_ack_registers #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk_core,
   input  logic        core_reset,
@@ -34,38 +34,59 @@ module frl_ack_registers #(
   logic [31:0] ack_count;
   logic [31:0] mismatch_count;
   logic [31:0] timeout_count;
-  logic [31:0] passed_count;
   logic [5:0]  passed_last;
+  logic [15:0] passed_low;
+  logic [15:0] passed_low_seen;
+  logic        passed_carry;
+  logic [15:0] passed_high;
 
-  // Configuration and counters
+  // Configuration
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       job_timeout <= 16'd64;
+    end else if (reg_request && reg_write && reg_address == ADDRESS_JOB_TIMEOUT) begin
+      job_timeout <= reg_write_data[15:0];
+    end
+  end
+
+  // Counters
+  frl_event_counter u_ack_count (
+    .clock     (clk_core),
+    .reset     (core_reset),
+    .increment (ack_sent),
+    .count     (ack_count)
+  );
+
+  frl_event_counter u_mismatch_count (
+    .clock     (clk_core),
+    .reset     (core_reset),
+    .increment (header_mismatch),
+    .count     (mismatch_count)
+  );
+
+  frl_event_counter u_timeout_count (
+    .clock     (clk_core),
+    .reset     (core_reset),
+    .increment (job_timed_out),
+    .count     (timeout_count)
+  );
+
+  // The jobs passed by a match are added a cycle later, off the compare. The
+  // upper half takes the lower half's carry a cycle after that, and a read
+  // sees a copy of the lower half that waits for it, so that the two halves
+  // always belong to one count.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
       passed_last <= '0;
-      ack_count <= '0;
-      mismatch_count <= '0;
-      timeout_count <= '0;
-      passed_count <= '0;
+      passed_low <= '0;
+      passed_low_seen <= '0;
+      passed_carry <= 1'b0;
+      passed_high <= '0;
     end else begin
-      if (reg_request && reg_write && reg_address == ADDRESS_JOB_TIMEOUT) begin
-        job_timeout <= reg_write_data[15:0];
-      end
-
-      if (ack_sent) begin
-        ack_count <= ack_count + 32'd1;
-      end
-
-      if (header_mismatch) begin
-        mismatch_count <= mismatch_count + 32'd1;
-      end
-
-      if (job_timed_out) begin
-        timeout_count <= timeout_count + 32'd1;
-      end
-
-      // The jobs passed by a match are added a cycle later, off the compare.
       passed_last <= header_paired ? jobs_passed : 6'd0;
-      passed_count <= passed_count + 32'(passed_last);
+      {passed_carry, passed_low} <= {1'b0, passed_low} + 17'(passed_last);
+      passed_low_seen <= passed_low;
+      passed_high <= passed_high + 16'(passed_carry);
     end
   end
 
@@ -81,7 +102,7 @@ module frl_ack_registers #(
         ADDRESS_ACK_COUNT: reg_read_data = ack_count;
         ADDRESS_MISMATCH_COUNT: reg_read_data = mismatch_count;
         ADDRESS_TIMEOUT_COUNT: reg_read_data = timeout_count;
-        ADDRESS_PASSED_COUNT: reg_read_data = passed_count;
+        ADDRESS_PASSED_COUNT: reg_read_data = {passed_high, passed_low_seen};
         default: reg_read_data = '0;
       endcase
     end

@@ -279,6 +279,7 @@ module frl_bank (
   frl_tarpit_unit u_tarpit_unit (
     .clock                 (clk_core),
     .core_reset            (core_reset),
+    .scan_en               (scan_en),
     .tarpit_window         (tarpit_window),
     .retry_limit           (retry_limit),
     .age_tick              (age_tick),

@@ -6,7 +6,8 @@
 // six cycles behind an older one on the same bucket takes the older one's
 // results instead of the memory's: profile and last update time at B3,
 // tokens, flag and slot at B7. Only the operation directly ahead is still in
-// B7's loop when its result is needed, so B8's tokens feed B7's adders.
+// B7 when its result is needed, so B7's new entry also feeds B7's own entry
+// register.
 
 module frl_bank_lane (
   input  logic             clock,
@@ -132,8 +133,8 @@ module frl_bank_lane (
   logic [7:5][23:0]  stage_burst;
   logic [7:5][1:0]   stage_action;
   logic [6:5][25:0]  stage_need;
-  logic [7:5]        stage_fits_capped;
-  logic [7:5][23:0]  stage_capped_remainder;
+  logic [7:6]        stage_fits_capped;
+  logic [7:6][23:0]  stage_capped_remainder;
 
   // Request register (B1)
   always_ff @(posedge clock) begin
@@ -221,8 +222,8 @@ module frl_bank_lane (
     stage_burst[7:6] <= stage_burst[6:5];
     stage_action[7:6] <= stage_action[6:5];
     stage_need[6] <= stage_need[5];
-    stage_fits_capped[7:6] <= stage_fits_capped[6:5];
-    stage_capped_remainder[7:6] <= stage_capped_remainder[6:5];
+    stage_fits_capped[7] <= stage_fits_capped[6];
+    stage_capped_remainder[7] <= stage_capped_remainder[6];
   end
 
   // B3: settle the profile and last update time
@@ -267,8 +268,8 @@ module frl_bank_lane (
     endcase
   end
 
-  // B4: elapsed time, profile data and the capped outcome. Ring operations
-  // use no refill, so their time field may stand in for the issue time.
+  // B4: elapsed time and profile data. Ring operations use no refill, so
+  // their time field may stand in for the issue time.
   always_ff @(posedge clock) begin
     elapsed <= stage_time[4] - settled_time_b4;
   end
@@ -284,22 +285,31 @@ module frl_bank_lane (
     stage_burst[5] <= profile_read_data[39:16];
     stage_action[5] <= profile_read_data[41:40];
     stage_need[5] <= need_b4;
-    stage_fits_capped[5] <= {2'd0, profile_read_data[39:16]} >= need_b4;
-    stage_capped_remainder[5] <= profile_read_data[39:16] - need_b4[23:0];
   end
 
   assign profile_done = stage_valid[5] && (stage_kind[5] == KIND_PROFILE_READ);
   assign profile_read_entry = {stage_action[5], stage_burst[5], stage_rate};
 
-  // B5: rate times elapsed in three partial products
+  // B5: the capped outcome. It is taken from the registered burst, since
+  // the profile macro's data comes too late in B4 for a sum.
+  always_ff @(posedge clock) begin
+    stage_fits_capped[6] <= {2'd0, stage_burst[5]} >= stage_need[5];
+    stage_capped_remainder[6] <= stage_burst[5] - stage_need[5][23:0];
+  end
+
+  // B5: rate times elapsed in three partial products. The high product
+  // counts only while it is below 64, and its low six bits depend on the low
+  // six bits of each factor alone, so we multiply those and test the rest.
   logic [24:0] product_low;
   logic [24:0] product_middle;
-  logic [23:0] product_high;
+  logic [11:0] product_high;
+  logic        product_high_large;
 
   always_ff @(posedge clock) begin
     product_low <= stage_rate * elapsed[8:0];
     product_middle <= stage_rate * elapsed[17:9];
-    product_high <= stage_rate * elapsed[25:18];
+    product_high <= stage_rate[5:0] * elapsed[23:18];
+    product_high_large <= ((|stage_rate[15:6]) && (|elapsed[25:18])) || ((|elapsed[25:24]) && (|stage_rate));
   end
 
   // B6: refill and the terms that do not depend on the forwarded tokens.
@@ -322,7 +332,7 @@ module frl_bank_lane (
   assign refill_middle = {product_middle[14:0], 9'd0};
   assign refill_high = {product_high[5:0], 18'd0};
   assign refill_sum = {2'd0, refill_low} + {2'd0, refill_middle} + {2'd0, refill_high};
-  assign refill_saturated = (|refill_sum[25:24]) | product_low[24] | (|product_middle[24:15]) | (|product_high[23:6]);
+  assign refill_saturated = (|refill_sum[25:24]) | product_low[24] | (|product_middle[24:15]) | (|product_high[11:6]) | product_high_large;
   assign burst_minus_refill = {1'b0, stage_burst[6]} - {1'b0, refill_low} - {1'b0, refill_middle} - {1'b0, refill_high};
   assign need_large = |stage_need[6][25:24];
   assign need_minus_refill = {1'b0, stage_need[6][23:0]} - {1'b0, refill_low} - {1'b0, refill_middle} - {1'b0, refill_high};
@@ -349,13 +359,13 @@ module frl_bank_lane (
   // B6: entry as it stands without the operation directly ahead. A ring
   // write brings its own entry here and forwards nothing, so that B7 treats
   // it like a ring read.
+  logic [32:0] result_b7;
   logic [32:0] result_b8;
   logic [12:9][32:0] result_history;
   logic [32:0] other_next;
   logic        written_b6;
   logic        forward_none_b6;
-  logic [32:0] other_entry;
-  logic        forward_one;
+  logic [32:0] entry_b7;
 
   assign written_b6 = stage_kind[6] == KIND_BUCKET_WRITE;
   assign forward_none_b6 = ~|stage_forward[6];
@@ -372,9 +382,11 @@ module frl_bank_lane (
     end
   end
 
+  // The operation directly ahead finishes its B7 at the same edge, so its
+  // result is selected into the entry register there. The select is known a
+  // cycle early, which keeps its fanout out of the loop.
   always_ff @(posedge clock) begin
-    other_entry <= other_next;
-    forward_one <= stage_forward[6][1] & ~written_b6;
+    entry_b7 <= (stage_forward[6][1] && !written_b6) ? result_b7 : other_next;
   end
 
   // B7: the loop
@@ -382,9 +394,9 @@ module frl_bank_lane (
   logic        flag;
   logic [7:0]  slot;
 
-  assign tokens = forward_one ? result_b8[23:0] : other_entry[23:0];
-  assign flag = forward_one ? result_b8[24] : other_entry[24];
-  assign slot = forward_one ? result_b8[32:25] : other_entry[32:25];
+  assign tokens = entry_b7[23:0];
+  assign flag = entry_b7[24];
+  assign slot = entry_b7[32:25];
 
   // The two tests and the two sums run side by side, each one carry chain.
   logic        capped;
@@ -491,6 +503,8 @@ module frl_bank_lane (
     endcase
   end
 
+  assign result_b7 = {slot_next, flag_next, tokens_next};
+
   // B8: write back
   logic [1:0] verdict_b8;
   logic [1:0] reason_b8;
@@ -498,7 +512,7 @@ module frl_bank_lane (
   logic       new_slot_b8;
 
   always_ff @(posedge clock) begin
-    result_b8 <= {slot_next, flag_next, tokens_next};
+    result_b8 <= result_b7;
     verdict_b8 <= verdict;
     reason_b8 <= reason;
     take_b8 <= is_packet_b7 & take;

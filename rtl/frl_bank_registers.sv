@@ -262,27 +262,33 @@ module frl_bank_registers (
   assign verdict = rsp_verdict_reason[1:0];
   assign reason = rsp_verdict_reason[3:2];
 
-  always_ff @(posedge clock) begin
-    if (core_reset) begin
-      pass_count <= '0;
-      drop_count <= '0;
-      tarpit_count <= '0;
-      skip_count <= '0;
-    end else if (rsp_valid) begin
-      if (verdict == 2'd0) begin
-        pass_count <= pass_count + 32'd1;
-      end
-      if (verdict == 2'd1) begin
-        drop_count <= drop_count + 32'd1;
-      end
-      if (verdict == 2'd2) begin
-        tarpit_count <= tarpit_count + 32'd1;
-      end
-      if ((verdict == 2'd2) && ((reason == 2'd1) || (reason == 2'd2))) begin
-        skip_count <= skip_count + 32'd1;
-      end
-    end
-  end
+  frl_event_counter u_pass_count (
+    .clock     (clock),
+    .reset     (core_reset),
+    .increment (rsp_valid && verdict == 2'd0),
+    .count     (pass_count)
+  );
+
+  frl_event_counter u_drop_count (
+    .clock     (clock),
+    .reset     (core_reset),
+    .increment (rsp_valid && verdict == 2'd1),
+    .count     (drop_count)
+  );
+
+  frl_event_counter u_tarpit_count (
+    .clock     (clock),
+    .reset     (core_reset),
+    .increment (rsp_valid && verdict == 2'd2),
+    .count     (tarpit_count)
+  );
+
+  frl_event_counter u_skip_count (
+    .clock     (clock),
+    .reset     (core_reset),
+    .increment (rsp_valid && verdict == 2'd2 && (reason == 2'd1 || reason == 2'd2)),
+    .count     (skip_count)
+  );
 
   // Read data
   logic [31:0] read_value;

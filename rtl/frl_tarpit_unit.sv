@@ -10,6 +10,7 @@
 module frl_tarpit_unit (
   input  logic         clock,
   input  logic         core_reset,
+  input  logic         scan_en,
 
   // Configuration
   input  logic [15:0]  tarpit_window,
@@ -63,16 +64,24 @@ module frl_tarpit_unit (
   localparam int BUCKET = 97;
 
   // Release queue
-  logic [3:0][16:0] queue_entry;
+  // A push is decided late in the compute cycle, from the memory's read
+  // data, so it only sets a flag there. The count and the tail take the push
+  // a cycle later, and until then the flag is added back in.
+  logic [16:0]      queue_entry [4];
   logic [1:0]       queue_head;
   logic [1:0]       queue_tail;
   logic [2:0]       queue_count;
+  logic             pushed;
+  logic [1:0]       tail_now;
+  logic [2:0]       count_now;
   logic             queue_full;
   logic             queue_push;
   logic [16:0]      queue_push_entry;
 
-  assign queue_full = queue_count[2];
-  assign release_valid = |queue_count;
+  assign tail_now = queue_tail + 2'(pushed);
+  assign count_now = queue_count + 3'(pushed);
+  assign queue_full = count_now[2];
+  assign release_valid = |count_now;
   assign {release_bucket, release_slot} = queue_entry[queue_head];
 
   always_ff @(posedge clock) begin
@@ -80,21 +89,33 @@ module frl_tarpit_unit (
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
+      pushed <= 1'b0;
     end else begin
-      if (queue_push) begin
-        queue_tail <= queue_tail + 2'd1;
-      end
       if (release_pop) begin
         queue_head <= queue_head + 2'd1;
       end
-      queue_count <= queue_count + {2'd0, queue_push} - {2'd0, release_pop};
+      queue_tail <= tail_now;
+      queue_count <= count_now - 3'(release_pop);
+      pushed <= queue_push;
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (queue_push) begin
-      queue_entry[queue_tail] <= queue_push_entry;
+  for (genvar index = 0; index < 4; index++) begin : queue_slot
+    logic        entry_clock;
+    logic [16:0] entry;
+
+    frl_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (queue_push && tail_now == 2'(index)),
+      .scan_en     (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= queue_push_entry;
     end
+
+    assign queue_entry[index] = entry;
   end
 
   // Occupancy: an update holds the unit for three cycles
@@ -105,18 +126,20 @@ module frl_tarpit_unit (
   assign unit_free_next = ~start & ~walk_read & ~compute_valid;
 
   // Ageing tick
+  // The count includes the prescaler tick in hand, which keeps an adder out
+  // of the compare.
   logic [15:0] tick_count;
   logic        tick_due;
   logic        age_pulse;
 
-  assign tick_due = ({1'b0, tick_count} + 17'd1) >= {1'b0, age_tick};
+  assign tick_due = tick_count >= age_tick;
   assign age_pulse = prescale_tick & (|age_tick) & tick_due;
 
   always_ff @(posedge clock) begin
     if (core_reset || !(|age_tick)) begin
-      tick_count <= '0;
+      tick_count <= 16'd1;
     end else if (prescale_tick) begin
-      tick_count <= tick_due ? 16'd0 : tick_count + 16'd1;
+      tick_count <= tick_due ? 16'd1 : tick_count + 16'd1;
     end
   end
 
@@ -215,64 +238,60 @@ module frl_tarpit_unit (
 
   assign retransmit_window = 16'd0;
 
-  // Next entry
-  logic [7:0]   retry_next;
-  logic [7:0]   age_next;
-  logic [7:0]   age_threshold;
-  logic         retry_exceeded;
-  logic         age_expired;
-  logic [105:0] fresh_entry;
-  logic [105:0] entry_next;
-  logic         write_next;
-  logic         release_next;
-  logic         ack_next;
+  // Outcome of the update
+  logic sequence_match;
+  logic starts_fresh;
+  logic packet_update;
+  logic walk_update;
+  logic retransmission;
+  logic retry_exceeded;
+  logic age_expired;
+  logic retry_step;
+  logic age_step;
+  logic release_next;
+  logic write_next;
+  logic ack_next;
 
-  // The limits are compared before the increment, which keeps the adders
-  // off the path to the release queue. An AGE_LIMIT of 0 acts as 1.
-  assign retry_next = stored_retry + 8'd1;
-  assign age_next = stored_age + 8'd1;
+  // Limits, compared with the stored values. An AGE_LIMIT of 0 acts as 1.
+  logic [7:0] age_threshold;
+
   assign age_threshold = (|age_limit) ? age_limit - 8'd1 : 8'd0;
   assign retry_exceeded = stored_retry >= retry_limit;
   assign age_expired = stored_age >= age_threshold;
-  assign fresh_entry = {compute_bucket, 8'd0, 8'd0, tarpit_window, compute_acknowledgment, compute_sequence, 1'b1};
+  assign sequence_match = stored_expected == compute_sequence;
+
+  assign starts_fresh = ~compute_walk & (compute_new_slot | (stored_valid & compute_syn & ~compute_rst));
+  assign packet_update = ~compute_walk & ~starts_fresh & stored_valid;
+  assign walk_update = compute_walk & stored_valid;
+  assign retransmission = packet_update & ~compute_rst & sequence_match;
+  assign retry_step = retransmission & ~retry_exceeded;
+  assign age_step = walk_update & ~age_expired;
+
+  assign release_next = (walk_update & age_expired) | (packet_update & compute_rst) | (retransmission & retry_exceeded);
+  assign write_next = starts_fresh | packet_update | walk_update;
+  assign ack_next = starts_fresh | (packet_update & ~compute_rst & ~(sequence_match & retry_exceeded));
+
+  // Next entry
+  // The retry count and the age are stepped in the write cycle, from the
+  // stored values and the two decisions here, because the memory's read
+  // data leaves too little of this cycle for an increment after the
+  // compares.
+  logic [105:0] entry_next;
 
   always_comb begin
     entry_next = memory_read_data;
-    write_next = 1'b0;
-    release_next = 1'b0;
-    ack_next = 1'b0;
-    if (compute_walk) begin
-      if (stored_valid) begin
-        write_next = 1'b1;
-        if (age_expired) begin
-          entry_next[VALID] = 1'b0;
-          release_next = 1'b1;
-        end else begin
-          entry_next[BUCKET-1:AGE] = age_next;
-        end
-      end
-    end else if (compute_new_slot || (stored_valid && compute_syn && !compute_rst)) begin
-      entry_next = fresh_entry;
-      write_next = 1'b1;
-      ack_next = 1'b1;
-    end else if (stored_valid) begin
-      write_next = 1'b1;
+    entry_next[VALID] = starts_fresh | (stored_valid & ~release_next);
+    if (starts_fresh) begin
+      entry_next[OWN-1:EXPECTED] = compute_sequence;
+      entry_next[WINDOW-1:OWN] = compute_acknowledgment;
+      entry_next[RETRY-1:WINDOW] = tarpit_window;
+      entry_next[AGE-1:RETRY] = 8'd0;
+      entry_next[105:BUCKET] = compute_bucket;
+    end else if (retry_step) begin
+      entry_next[RETRY-1:WINDOW] = retransmit_window;
+    end
+    if (starts_fresh || packet_update) begin
       entry_next[BUCKET-1:AGE] = 8'd0;
-      if (compute_rst) begin
-        entry_next[VALID] = 1'b0;
-        release_next = 1'b1;
-      end else if (stored_expected == compute_sequence) begin
-        if (retry_exceeded) begin
-          entry_next[VALID] = 1'b0;
-          release_next = 1'b1;
-        end else begin
-          entry_next[AGE-1:RETRY] = retry_next;
-          entry_next[RETRY-1:WINDOW] = retransmit_window;
-          ack_next = 1'b1;
-        end
-      end else begin
-        ack_next = 1'b1;
-      end
     end
   end
 
@@ -285,6 +304,8 @@ module frl_tarpit_unit (
   logic         write_valid;
   logic [7:0]   write_slot;
   logic [105:0] write_entry;
+  logic         write_retry_step;
+  logic         write_age_step;
 
   always_ff @(posedge clock) begin
     if (core_reset) begin
@@ -297,6 +318,8 @@ module frl_tarpit_unit (
   always_ff @(posedge clock) begin
     write_slot <= compute_slot;
     write_entry <= entry_next;
+    write_retry_step <= retry_step;
+    write_age_step <= age_step;
   end
 
   assign job = {write_entry[RETRY-1:WINDOW], write_entry[WINDOW-1:OWN], write_entry[OWN-1:EXPECTED]};
@@ -304,7 +327,12 @@ module frl_tarpit_unit (
   // Tarpit memory port
   assign memory_enable = start | walk_read | write_valid;
   assign memory_write = write_valid;
-  assign memory_write_data = write_entry;
+  assign memory_write_data = {
+    write_entry[105:BUCKET],
+    write_entry[BUCKET-1:AGE] + 8'(write_age_step),
+    write_entry[AGE-1:RETRY] + 8'(write_retry_step),
+    write_entry[RETRY-1:0]
+  };
 
   always_comb begin
     if (write_valid) begin

@@ -47,27 +47,33 @@ module frl_top_registers (
   end
 
   // Counters
-  always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      descriptor_count <= 32'd0;
-      verdict_count <= 32'd0;
-      ack_request_count <= 32'd0;
-      ack_denied_count <= 32'd0;
-    end else begin
-      if (descriptor_taken) begin
-        descriptor_count <= descriptor_count + 32'd1;
-      end
-      if (verdict_sent) begin
-        verdict_count <= verdict_count + 32'd1;
-      end
-      if (ack_request_sent) begin
-        ack_request_count <= ack_request_count + 32'd1;
-      end
-      if (job_denied) begin
-        ack_denied_count <= ack_denied_count + 32'd1;
-      end
-    end
-  end
+  frl_event_counter u_descriptor_count (
+    .clock     (clk_core),
+    .reset     (core_reset),
+    .increment (descriptor_taken),
+    .count     (descriptor_count)
+  );
+
+  frl_event_counter u_verdict_count (
+    .clock     (clk_core),
+    .reset     (core_reset),
+    .increment (verdict_sent),
+    .count     (verdict_count)
+  );
+
+  frl_event_counter u_ack_request_count (
+    .clock     (clk_core),
+    .reset     (core_reset),
+    .increment (ack_request_sent),
+    .count     (ack_request_count)
+  );
+
+  frl_event_counter u_ack_denied_count (
+    .clock     (clk_core),
+    .reset     (core_reset),
+    .increment (job_denied),
+    .count     (ack_denied_count)
+  );
 
   // Read data
   always_comb begin
