@@ -77,7 +77,7 @@ if {$design in $partitions} {
   # The strip carries the horizontal buses. Dispatch and merge sit over the
   # middle of the banks, so the worst cut beside them crosses two banks'
   # request and response buses and the job bus to the ACK partition. M4 and
-  # M6 run east and west; we count half of their tracks as usable, and M2
+  # M6 run east and west. We count half of their tracks as usable, and M2
   # as taken by the cells.
   set bank_bus 0
   set job_bus 0
@@ -121,7 +121,7 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Partitions route signals on M2 to M6, the top on M2 to M7; M8 and M9
+# Partitions route signals on M2 to M6, the top on M2 to M7. M8 and M9
 # carry only the top's supplies
 if {$design in $partitions} {
   set_routing_layers -signal M2-M6 -clock M4-M6

@@ -77,7 +77,7 @@ set ring_band 6.48
 switch $design {
   frl_bank {
     # Token macros in a column on the west edge, pins facing east, under
-    # the ring band; the profile macro under them, also facing east
+    # the ring band. The profile macro goes under them, also facing east.
     set column_top [expr {$core_y1 - $ring_band}]
     set y $column_top
     foreach inst [insts_of fakeregfile_128x64] {
@@ -131,7 +131,7 @@ switch $design {
 
 check_macros
 
-# Rows stop at the halo; placement blockages hold cells out of it too
+# Rows stop at the halo, and placement blockages hold cells out of it too
 cut_rows -halo_width_x $halo -halo_width_y $halo
 foreach inst [block_insts] {
   set box [$inst getBBox]

@@ -1,4 +1,4 @@
-# Power grid: M1/M2 rails and an M5/M6 grid in every level; M8/M9 at the top
+# Power grid: M1/M2 rails and an M5/M6 grid in every level, M8/M9 at the top
 
 source [file join [file dirname [info script]] platform.tcl]
 
@@ -11,7 +11,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The M5 pitch puts a strap of each supply over the narrowest memory, so
-# that every macro's M4 supply pins get vias; M6 keeps the same pitch
+# that every macro's M4 supply pins get vias. M6 keeps the same pitch.
 set narrowest 1e9
 foreach inst [block_insts] {
   set master [$inst getMaster]
@@ -87,7 +87,7 @@ if {$design eq "frl_top"} {
 
 pdngen
 
-# The grid must reach the pins and every macro; cells are checked once
+# The grid must reach the pins and every macro. Cells are checked once
 # they are legally placed
 check_supplies 1
 

@@ -53,9 +53,9 @@ if {$design in $partitions} {
   }
 } else {
   # North pins in the committed order. The descriptor and verdict pins sit
-  # over the middle of the banks, where the dispatcher and the merge are; the
-  # header and ACK pins end at the east corner, over the ACK partition, so
-  # that those two 256-bit buses run down rather than along the strip.
+  # over the middle of the banks, where the dispatcher and the merge are.
+  # The header and ACK pins end at the east corner, over the ACK partition,
+  # so that those two 256-bit buses run down rather than along the strip.
   set order_file [file join $flow_dir pin_order.txt]
   set north {}
   set west {}

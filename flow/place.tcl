@@ -40,7 +40,7 @@ stitch_scan_chains $build/scan_chains.txt
 # Spare cells for the tarpit ECO: muxes (AO22 with an inverted select), AND-OR
 # gates, inverters and flops, south-west of the tarpit macro, by its pins.
 # Their inputs are tied low. The gates are dont_touch so that repair leaves
-# them; the flops stay free so that the clock tree can take them.
+# them. The flops stay free so that the clock tree can take them.
 if {$design eq "frl_bank"} {
   set tarpit ""
   foreach inst [block_insts] {

@@ -15,8 +15,8 @@ if {$corner ni {ss tt ff}} {
 # Memory macros
 set memory_masters {fakeregfile_128x64 fakeregfile_32x46 fakeram_256x128 fakeram7_64x256}
 
-# Threshold flavours that the netlist uses, from the cell name suffixes;
-# RVT always, for the taps
+# Threshold flavours that the netlist uses, from the cell name suffixes,
+# and RVT always, for the taps
 proc netlist_flavours {text} {
   set flavours R
   foreach {suffix flavour} {_ASAP7_75t_L L _ASAP7_75t_SL SL} {
@@ -89,7 +89,7 @@ proc set_cell_restrictions {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 }
 
-# Reading the synthesised netlist starts the floorplan; every later stage
+# Reading the synthesised netlist starts the floorplan. Every later stage
 # starts from the previous stage's database
 proc open_netlist {} {
   global build design
