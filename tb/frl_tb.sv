@@ -1715,8 +1715,8 @@ module frl_tb;
                                         CHECK_FIXED, PASS_TAKEN, MASK_REASON_ACK, 0));
       end
       wait_directed($sformatf("queued releases in bank%0d", b));
-      repeat (5000) @(posedge clk_core);
-      post_check(1 + b, FREE_SLOTS, free[b], 32'hffffffff, "FREE_SLOTS after four queued releases");
+      repeat (100) @(posedge clk_core);
+      ring_check(1 + b, FREE_SLOTS, free[b], 32'hffffffff, "FREE_SLOTS after four queued releases");
       for (int k = 2; k < 6; k++)
         desc_queue.push_back(tarpit_packet(5, buckets[k] * 4 + b, 32'ha200_0000 + k, 32'hb200_0000, FLAG_ACK,
                                            TARPIT_ACK, MASK_REASON_ACK, 0, 0));
@@ -1759,8 +1759,9 @@ module frl_tb;
     wait_verdicts("large lengths");
   endtask
 
-  // spacing: a bucket last updated 2^20 cycles ago refills in full at the lowest rate, and one last updated
-  // 2^25 cycles ago at the highest rate saturates; the bank's time comes from a bucket the sweeper has visited
+  // spacing: a bucket last updated 2^20 cycles ago refills in full at the lowest rate, and ones last updated
+  // 2^24 or 2^25 cycles ago saturate at low, middle and highest rates; the bank's time comes from a bucket
+  // the sweeper has visited
   task automatic refill_checks();
     int           buckets [4][$];
     logic [31:0]  low [4];
@@ -1769,9 +1770,11 @@ module frl_tb;
     logic [191:0] d;
 
     for (int b = 0; b < 4; b++) begin
-      unused_buckets(b, 3, buckets[b]);
+      unused_buckets(b, 5, buckets[b]);
       post_profile(b, 26, 16'h0001, 24'h100000, 2'd1);
       post_profile(b, 27, 16'hffff, 24'hffffff, 2'd1);
+      post_profile(b, 25, 16'h0100, 24'hffffff, 2'd1);
+      post_profile(b, 24, 16'h0040, 24'hffffff, 2'd1);
       post_bucket(b, buckets[b][0], bucket_entry(24'h0, 26'h0, 5'd26, 1'b0, 8'h0));
     end
     ring_sync();
@@ -1789,6 +1792,8 @@ module frl_tb;
         fail($sformatf("bank%0d: the sweeper did not visit an idle bucket within 1200 cycles", b));
       post_bucket(b, buckets[b][1], bucket_entry(24'h0, now[b] - 26'h100000, 5'd26, 1'b0, 8'h0));
       post_bucket(b, buckets[b][2], bucket_entry(24'h0, now[b] - 26'h2000000, 5'd27, 1'b0, 8'h0));
+      post_bucket(b, buckets[b][3], bucket_entry(24'h0, now[b] - 26'h2000000, 5'd25, 1'b0, 8'h0));
+      post_bucket(b, buckets[b][4], bucket_entry(24'h0, now[b] - 26'h1000000, 5'd24, 1'b0, 8'h0));
     end
     ring_sync();
     for (int b = 0; b < 4; b++) begin
@@ -1797,6 +1802,10 @@ module frl_tb;
       d = make_descriptor(buckets[b][1] * 4 + b, 1, 32'h1, 32'h2, FLAG_ACK, 32'hfeed_0010 + b);
       desc_queue.push_back(directed(3, d, CHECK_FIXED, verdict_of(d, 2'd1, 2'd0, 0), 64'hffffffff_ffffffff, 0));
       d = make_descriptor(buckets[b][2] * 4 + b, 16383, 32'h1, 32'h2, FLAG_ACK, 32'hfeed_0020 + b);
+      desc_queue.push_back(directed(3, d, CHECK_FIXED, verdict_of(d, 2'd0, 2'd0, 0), 64'hffffffff_ffffffff, 0));
+      d = make_descriptor(buckets[b][3] * 4 + b, 16383, 32'h1, 32'h2, FLAG_ACK, 32'hfeed_0030 + b);
+      desc_queue.push_back(directed(3, d, CHECK_FIXED, verdict_of(d, 2'd0, 2'd0, 0), 64'hffffffff_ffffffff, 0));
+      d = make_descriptor(buckets[b][4] * 4 + b, 16383, 32'h1, 32'h2, FLAG_ACK, 32'hfeed_0040 + b);
       desc_queue.push_back(directed(3, d, CHECK_FIXED, verdict_of(d, 2'd0, 2'd0, 0), 64'hffffffff_ffffffff, 0));
     end
     wait_verdicts("refill over a long elapsed time");
