@@ -96,8 +96,9 @@ abstract-frl_bank abstract-frl_ack: abstract-%: place-%
 # level keeps build/signoff/NAME.
 SIGNOFF := signoff run -j $(THREADS)
 
+# Mutants draw over each level's own RTL, so every level runs its own.
 $(foreach level,$(LEVELS),bench-$(level)): bench-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.bench
 
 early-frl_bank: place-frl_bank
 	$(SIGNOFF) signoff/frl_bank.toml --early build/frl_bank/2_place.odb --out build/signoff/frl_bank.early

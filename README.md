@@ -58,8 +58,9 @@ and Python 3, with the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
     make test
 
-It lints the RTL, runs `signoff run --only lock,design,bench` at every level
-(the top's bench, which also serves the partitions), takes frl_bank through
+It lints the RTL, runs `signoff run --only lock,design,bench,mutants` at every
+level (the top's bench, which also serves the partitions; mutants are drawn
+from each level's own RTL), takes frl_bank through
 global placement, runs `signoff run --early` at every level and holds the
 placed bank to the floorplan and scan targets with `scripts/check_floorplan.py`.
 `.ci/run` calls it on a clean checkout. The stages are `make synth-NAME`,
