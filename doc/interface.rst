@@ -33,15 +33,15 @@ Scan chains never mix clock domains or levels. Chain 0 of each level is its
 clk_ring chain and the others are clk_core chains. The chains invert, since
 the scan flop has only an inverted output.
 
-===== ========================= =========================================
+===== ========================== =========================================
 Level scan_in and scan_out width Chains
-===== ========================= =========================================
-bank  4                         0 ring, 1 to 3 core
-ack   4                         0 ring, 1 to 3 core
-top   22                        1:0 the top's own (0 ring, 1 core), 5:2
-                                bank0, 9:6 bank1, 13:10 bank2, 17:14 bank3,
-                                21:18 ack, each in its level's chain order
-===== ========================= =========================================
+===== ========================== =========================================
+bank  4                          0 ring, 1 to 3 core
+ack   4                          0 ring, 1 to 3 core
+top   22                         1:0 the top's own (0 ring, 1 core), 5:2
+                                 bank0, 9:6 bank1, 13:10 bank2, 17:14 bank3,
+                                 21:18 ack, each in its level's chain order
+===== ========================== =========================================
 
 Top-level ports
 ---------------

@@ -13,7 +13,7 @@ byte-wide register ring on its own clock configures every partition.
 
 The block is built in ASAP7 for 1.06 GHz at the slow corner (SS, 0.63 V,
 100 C). Ports, frame formats and registers are in the interface
-specification (doc/interface.rst). This document says how the block
+specification. This document says how the block
 behaves and how it is built.
 
 Levels

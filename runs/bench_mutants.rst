@@ -2,8 +2,7 @@ Bench and mutants
 =================
 
 `signoff run signoff/NAME.toml --only lock,design,bench,mutants` at each
-level, on commit 5fe3bd4's RTL and bench (the bench commit that follows
-the RTL timing changes). The bench is the top's, and each level draws its
+level, on the RTL and bench of commit f679fae. The bench is the top's, and each level draws its
 mutants from its own RTL.
 
 ========= ===== ============ ================ ================== ===========

@@ -1,19 +1,20 @@
 Runs
 ====
 
-======================= ======== ============ ======= ===== ======== ======== ===== =========== ===================================
-Run                     Commit   Stage        WNS ps  TNS   Hold ps  Overflow DRC   Area um2    Record
-======================= ======== ============ ======= ===== ======== ======== ===== =========== ===================================
-bank trial synthesis    dcf9032  synthesis    -28                                     1,962       trial_synthesis.rst
-ack trial synthesis     dcf9032  synthesis    -130                                    4,956       trial_synthesis.rst
-top trial synthesis     dcf9032  synthesis    -221                                    2,361       trial_synthesis.rst
-bank synthesis          dc03899  synthesis    +1.4                                    1,887       trial_synthesis.rst
-ack synthesis           dc03899  synthesis    +120                                    4,780       trial_synthesis.rst
-top synthesis           dc03899  synthesis    +256                                    2,370       trial_synthesis.rst
-bank placement          dc03899  placement    +0.1    0     -7.1     none             4,748       trial_placement.rst
-ack placement           dc03899  placement    +7.5    0     -6.7     none             8,869       trial_placement.rst
-top placement           dc03899  placement    +85     0     -8.6     none             57,318      trial_placement.rst
-======================= ======== ============ ======= ===== ======== ======== ===== =========== ===================================
+==================== ======= ========= ====== === ======= ======== === ======== ===================
+Run                  Commit  Stage     WNS ps TNS Hold ps Overflow DRC Area um2 Record
+==================== ======= ========= ====== === ======= ======== === ======== ===================
+bank trial synthesis dcf9032 synthesis -28                             1,962    Trial synthesis    
+ack trial synthesis  dcf9032 synthesis -130                            4,956    Trial synthesis    
+top trial synthesis  dcf9032 synthesis -221                            2,361    Trial synthesis    
+bank synthesis       dc03899 synthesis +1.4                            1,887    Trial synthesis    
+ack synthesis        dc03899 synthesis +120                            4,780    Trial synthesis    
+top synthesis        dc03899 synthesis +256                            2,370    Trial synthesis    
+bank placement       dc03899 placement +0.1   0   -7.1    none         4,748    Trial placement    
+ack placement        dc03899 placement +7.5   0   -6.7    none         8,869    Trial placement    
+top placement        dc03899 placement +85    0   -8.6    none         57,318   Trial placement    
+bench and mutants    f679fae RTL bench                                          Bench and mutants
+==================== ======= ========= ====== === ======= ======== === ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells
 alone. Placement rows have ideal clocks and placement parasitics; the top's

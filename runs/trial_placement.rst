@@ -1,23 +1,11 @@
 Trial placement
-===============
-
-Each level was taken through floorplan, macro placement, pins, power grid,
-taps, the scan flop swap and timing-driven global and detailed placement at
-943.4 ps (`make place-NAME`), from the RTL of commit dc03899. frl_top was
-placed with the five partitions as abstracts of their placed databases.
-Timing is OpenSTA at the slow corner with ideal clocks, placement parasitics,
-the 5% derates and 10% on the macros, 28 ps of setup uncertainty.
-
-Results
--------
-
-========= ================ ========= ======== ====== ======= =========== ======== ==============
-Level     Die (um)         Util.     WNS (ps) TNS    Hold    Overflow    Cells    Cell area um2
-========= ================ ========= ======== ====== ======= =========== ======== ==============
-frl_bank  54.216 x 170.370 54.0%     +0.1     0      -7.1    none        15,130   4,748
-frl_ack   102.276 x 170.370 52.0%    +7.5     0      -6.7    none        25,426   8,869
-frl_top   382.860 x 202.500 76%      +85.0    0      -8.6    none        21,389   57,318
-========= ================ ========= ======== ====== ======= =========== ======== ==============
+======== ================= ===== ======== === ========= ======== ====== ===============
+Level    Die (um)          Util. WNS (ps) TNS Hold (ps) Overflow Cells  Cell area (um2)
+======== ================= ===== ======== === ========= ======== ====== ===============
+frl_bank 54.216 x 170.370  54.0% +0.1     0   -7.1      none     15,130 4,748
+frl_ack  102.276 x 170.370 52.0% +7.5     0   -6.7      none     25,426 8,869
+frl_top  382.860 x 202.500 76%   +85.0    0   -8.6      none     21,389 57,318
+======== ================= ===== ======== === ========= ======== ====== ===============
 
 Utilisation is the floorplan's target for the partitions (cells and macros
 over the core). The top's figure counts the five partition abstracts as

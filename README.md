@@ -21,15 +21,16 @@ still to come (signoff/pending lists every open check).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core | 943.4 ps | placed WNS +0.1 ps (bank), +7.5 ps (ACK), +85 ps (top), ideal clocks | runs/trial_placement.rst, dc03899 |
-| Descriptors per 1,000 cycles | at least 1000 | 1000 | bench workload, dc03899 |
-| Descriptor-to-verdict latency | at most 16 cycles | 14 | bench workload, dc03899 |
-| ACK lane interval | at most 8 cycles | 8.0 (one lane) | bench workload, dc03899 |
-| Bank utilisation at floorplan | 54% | 54.0% | runs/trial_placement.rst |
-| ACK utilisation at floorplan | 52% | 52.0% | runs/trial_placement.rst |
-| Top channels | at most 12 um | 10.58 um | runs/trial_placement.rst |
-| Cells (bank, ACK, top at synthesis) | plan 22,000, 19,000, 11,000 | 14,194, 23,314, 13,847 | runs/trial_synthesis.rst, dc03899 |
-| SLVT share | at most 32% | 8.4% bank, 4.0% ACK, 2.4% top at the first synthesis | runs/trial_synthesis.rst |
+| clk_core | 943.4 ps | placed WNS +0.1 ps (bank), +7.5 ps (ACK), +85 ps (top), ideal clocks | Trial placement record, dc03899 |
+| Descriptors per 1,000 cycles | at least 1000 | 1000 | bench workload, f679fae |
+| Descriptor-to-verdict latency | at most 16 cycles | 14 | bench workload, f679fae |
+| ACK lane interval | at most 8 cycles | 8.0 (one lane) | bench workload, f679fae |
+| Mutants caught (bank, ACK, top) | 26 of 30 and 14 of 20 | 26 and 16, 30 and 17, 28 and 17 | Bench and mutants record, f679fae |
+| Bank utilisation at floorplan | 54% | 54.0% | Trial placement record |
+| ACK utilisation at floorplan | 52% | 52.0% | Trial placement record |
+| Top channels | at most 12 um | 10.58 um | Trial placement record |
+| Cells (bank, ACK, top at synthesis) | plan 22,000, 19,000, 11,000 | 14,194, 23,314, 13,847 | Trial synthesis record, dc03899 |
+| SLVT share | at most 32% | 8.4% bank, 4.0% ACK, 2.4% top at the first synthesis | Trial synthesis record |
 | Setup and hold at SS and FF, routed | no violation | not run yet | |
 | Static IR drop | 3% in all, 0.5% partition, 2.5% top | not run yet | |
 
