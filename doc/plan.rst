@@ -323,10 +323,95 @@ the merge with it.
 Floorplan
 ---------
 
-To be derived from the first synthesis. The plan's starting point is a die
-of about 390 x 195 um: a top strip of about 22 um along the north edge for
-the pin registers, dispatcher, verdict queue and the horizontal buses; under
-it one row of five partitions 170 um tall, bank0 to bank3 from the west
-(about 65 um each) and the ACK partition (about 68 um) at the east end under
-the header and egress pins; channels of at most 12 um; the clock, reset,
-ring and scan pins on the west edge.
+The die is a rectangle of about 2:1 with its long edge north. A north strip
+holds the top's pin registers, dispatcher, verdict queue and merge, and
+carries the horizontal buses. Under it the five partitions stand in one row,
+bank0 to bank3 from the west and then the ACK partition at the east end,
+under the header and egress pins. The ring, clocks, resets and scan pins are
+on the west edge.
+
+Every partition has the same core height, 168.21 um (623 rows). The bank
+sets it: its west column holds the four token macros of 33.6 um and the
+profile macro of 16.8 um, 151.2 um in all, plus a band for the ring pins and
+the halos. The widths follow from the utilisation targets, with the cell area
+taken after the scan flop swap:
+
+========= ============== =============== ====== ============= =============
+Level     Cells (um2)    Macros (um2)    Target Core width    Die (um)
+========= ============== =============== ====== ============= =============
+frl_bank  2,097.5        2,630.2         54%    52.056 um     54.216 x 170.37
+frl_ack   5,640.2        3,112.2         52%    100.116 um    102.276 x 170.37
+========= ============== =============== ====== ============= =============
+
+For the bank, (2,097.5 + 2,630.2) / 0.54 = 8,755 um2 over 168.21 um gives
+52.06 um. The top's row is 4 x 54.216 + 102.276 = 319.14 um of partitions,
+four channels of 10.58 um (under the 12 um limit), a 10.8 um west margin for
+the clock, reset, ring and scan pins and a 5.4 um east margin: a core of
+378.54 um and a die of 382.86 um.
+
+The strip's height comes from its worst vertical cut, which crosses two
+banks' request and response buses (2 x 179 wires) and the job bus (146),
+504 wires. Counting half of the M4 and M6 tracks as free for them gives 18.2
+tracks a um, so the strip is 27.81 um, and the die 382.86 x 202.5 um, an
+aspect of 1.89.
+
+In a bank the token macros stand along the west edge and the tarpit macro
+along the east edge, each turned so that its pins face the logic between
+them. The loop of the lane is placed beside the token macros' pins. In the
+ACK partition the two header macros stand at the east side, pins toward the
+lanes. A cluster of spare cells (AND-OR gates, NAND, NOR, inverters and four
+scan flops) sits south-west of the tarpit macro for the later change of the
+tarpit rule.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Partition budgets count from the mean clock arrival at the registers, like
+the pin budgets. The two sides of every partition edge share one period, and
+the inside also carries the uncertainty. A request leaves the dispatch
+register in the strip about 60 ps after the clock at SS, then runs up to
+300 um along the strip and down to a bank's north edge, about 150 ps with
+repeaters. Inside the bank every request bit goes straight into B1 and every
+output leaves a flop, which needs a port buffer, a short wire and a setup
+time, about 100 ps. So the bank's ports give 60% of the period (566 ps) to
+the outside and keep 349 ps inside, about 250 ps to spare on each side.
+
+Jobs reach the ACK partition across the same strip, but inside job_valid
+enables one of 64 job entries, so the job interface is split evenly (472 ps
+outside). free_valid leaves a flop and ends in the top's credit counter, so
+it gets 60% outside. The header and egress interfaces face the top's pin
+registers straight above the ACK partition, about 100 ps away, while inside
+the second header beat is compared with a job and ack_ready steers the
+egress. Those two get 30% outside (283 ps).
+
+========= ===================== ==================== ====================
+Level     Interface             Outside              Inside (less 28 ps)
+========= ===================== ==================== ====================
+frl_bank  req_*, rsp_*          566 ps (60%)         349 ps
+frl_ack   job_*                 472 ps (50%)         443 ps
+frl_ack   free_valid            566 ps (60%)         349 ps
+frl_ack   hdr_*, ack_*          283 ps (30%)         632 ps
+both      ring_*, scan chain 0  3.6 ns (45% of 8 ns) 4.4 ns
+both      scan chains 1 to 3    566 ps               349 ps
+both      every port in shift   4 ns                 6 ns
+========= ===================== ==================== ====================
+
+Ring ports take 45% of the ring period on each side of every edge, since a
+hop across a channel uses little of it. In shift mode every partition port
+gets 4 ns outside: the top's 3 ns plus the wire from the west pins.
+
+Power and IR
+------------
+
+Partitions put their grid on M1 and M2 rails under M5 and M6 straps at
+4.32 um pitch, so every macro has straps of both supplies over it, and their
+supply pins are the M6 straps. The top carries power on M8 and M9 straps of
+1.6 um at 6.4 um pitch and drops via stacks through M7 onto the partitions'
+M6 pins. M7 carries signals only.
+
+The 3% static drop is shared: 0.5% inside a partition and 2.5% at the top,
+since the drops add. The worst load is a bank's token macro column, four
+macros at the specification's estimate of 4 mW, 16 mW in 8.4 x 134 um. Its
+share of one bump is 9.5 mA a rail, which gives an estimate of 3.8 mV (0.6%)
+on M8 by hand. The analysis itself runs with the routed layout; every IR
+figure rests on the macros' estimated power and is an estimate.
