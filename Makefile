@@ -17,7 +17,7 @@ STAGE := $(PYTHON) scripts/stage.py
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 stage_env = env DESIGN=$(1) BUILD=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) TMPDIR=/tmp
 
-.PHONY: test lint libs check-frl_bank $(foreach level,$(LEVELS),synth-$(level) synth-timing-$(level) floorplan-$(level) place-$(level) bench-$(level) early-$(level)) abstract-frl_bank abstract-frl_ack
+.PHONY: test lint libs check-frl_bank $(foreach level,$(LEVELS),synth-$(level) synth-timing-$(level) floorplan-$(level) place-$(level) cts-$(level) bench-$(level) early-$(level)) abstract-frl_bank abstract-frl_ack
 .DELETE_ON_ERROR:
 
 # Continuous integration
@@ -86,6 +86,16 @@ $(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%:
 # Placement
 $(foreach level,$(LEVELS),place-$(level)): place-%: floorplan-%
 	@$(call physical_stage,$*,place,build/$*/1_5_pdn.odb,build/$*/2_place.odb,$(call CONSTRAINTS,$*))
+
+# Clock tree
+# From the clock tree on, each session holds the slow and the fast corner,
+# so that repair sees hold at FF.
+late_stage = $(STAGE) --stamp build/$(1)/$(2).stamp --log build/$(1)/$(2).log \
+  --inputs $(3) flow/$(2).tcl $(PHYSICAL_INPUTS) $(call CONSTRAINTS,$(1)) $(5) --outputs $(4) \
+  -- $(call stage_env,$(1)) CORNERS="ss ff" $(OPENROAD) flow/$(2).tcl
+
+$(foreach level,$(LEVELS),cts-$(level)): cts-%: place-%
+	@$(call late_stage,$*,cts,build/$*/2_place.odb,build/$*/3_cts.odb)
 
 # Partition abstracts for the top
 abstract-frl_bank abstract-frl_ack: abstract-%: place-%

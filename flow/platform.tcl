@@ -53,24 +53,34 @@ proc read_lefs {flavours} {
   }
 }
 
-# The flow works at the slow corner (SS, 0.63 V, 100 C). The memories have
-# a typical view only, which serves every corner.
+# The flow works at the slow corner (SS, 0.63 V, 100 C). From the clock tree
+# on, CORNERS names the slow and the fast corner together, so that repair
+# sees hold at FF. The memories have a typical view only, which serves
+# every corner.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+
 proc read_libraries {flavours} {
-  global platform_dir memory_masters design partitions corner
+  global platform_dir memory_masters design partitions corners
   set lib_dir $platform_dir/lib/NLDM
-  set kit_corner [string toupper $corner]
-  foreach flavour $flavours {
-    set tag [flavour_tag $flavour]
-    foreach group {AO_%_C_nldm_211120.lib.gz INVBUF_%_C_nldm_220122.lib.gz OA_%_C_nldm_211120.lib.gz SIMPLE_%_C_nldm_211120.lib.gz SEQ_%_C_nldm_220123.lib} {
-      read_liberty $lib_dir/asap7sc7p5t_[string map [list % $tag _C _$kit_corner] $group]
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach session_corner $corners {
+    set corner_args [expr {[llength $corners] > 1 ? [list -corner $session_corner] : {}}]
+    set kit_corner [string toupper $session_corner]
+    foreach flavour $flavours {
+      set tag [flavour_tag $flavour]
+      foreach group {AO_%_C_nldm_211120.lib.gz INVBUF_%_C_nldm_220122.lib.gz OA_%_C_nldm_211120.lib.gz SIMPLE_%_C_nldm_211120.lib.gz SEQ_%_C_nldm_220123.lib} {
+        read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_[string map [list % $tag _C _$kit_corner] $group]
+      }
     }
-  }
-  foreach master $memory_masters {
-    read_liberty $lib_dir/$master.lib
-  }
-  if {$design eq "frl_top"} {
-    foreach name $partitions {
-      read_liberty [partition_view $name $corner.lib]
+    foreach master $memory_masters {
+      read_liberty {*}$corner_args $lib_dir/$master.lib
+    }
+    if {$design eq "frl_top"} {
+      foreach name $partitions {
+        read_liberty {*}$corner_args [partition_view $name $session_corner.lib]
+      }
     }
   }
 }
