@@ -17,13 +17,13 @@ STAGE := $(PYTHON) scripts/stage.py
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 stage_env = env DESIGN=$(1) BUILD=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) TMPDIR=/tmp
 
-.PHONY: test lint libs check-frl_bank $(foreach level,$(LEVELS),synth-$(level) synth-timing-$(level) floorplan-$(level) place-$(level) cts-$(level) bench-$(level) early-$(level)) abstract-frl_bank abstract-frl_ack
+.PHONY: test lint libs check-frl_bank $(foreach level,$(LEVELS),synth-$(level) synth-timing-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) final-$(level) bench-$(level) early-$(level)) abstract-frl_bank abstract-frl_ack
 .DELETE_ON_ERROR:
 
 # Continuous integration
 # The three bench checks build the same bench, so they run side by side
 # under make -j with the flow of the bank.
-test: lint bench-frl_bank bench-frl_ack bench-frl_top early-frl_bank early-frl_ack early-frl_top check-frl_bank
+test: lint bench-frl_bank bench-frl_ack bench-frl_top early-frl_bank early-frl_ack early-frl_top check-frl_bank reset-x check-targets-case
 
 # RTL lint
 # The kit's flop and clock gate models stand in for the cells that the RTL
@@ -97,9 +97,30 @@ late_stage = $(STAGE) --stamp build/$(1)/$(2).stamp --log build/$(1)/$(2).log \
 $(foreach level,$(LEVELS),cts-$(level)): cts-%: place-%
 	@$(call late_stage,$*,cts,build/$*/2_place.odb,build/$*/3_cts.odb)
 
-# Partition abstracts for the top
-abstract-frl_bank abstract-frl_ack: abstract-%: place-%
-	@$(call physical_stage,$*,abstract,build/$*/2_place.odb,build/$*/$*.lef build/$*/$*.ss.lib,$(call CONSTRAINTS,$*))
+# Global route with repair and antenna diodes
+$(foreach level,$(LEVELS),grt-$(level)): grt-%: cts-%
+	@$(call late_stage,$*,grt,build/$*/3_cts.odb,build/$*/4_grt.odb)
+
+# Detailed route and fill, on more threads: the router scales with them
+ROUTE_THREADS := 7
+$(foreach level,$(LEVELS),route-$(level)): route-%: grt-%
+	@$(STAGE) --stamp build/$*/route.stamp --log build/$*/route.log \
+	  --inputs build/$*/4_grt.odb flow/route.tcl $(PHYSICAL_INPUTS) --outputs build/$*/5_route.odb \
+	  -- $(call stage_env,$*) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl
+
+# Final database and hand-off views: netlist, SPEF, SDC of both modes and
+# GDS. The top's GDS takes in the partitions'.
+FINAL_OUTPUTS = $(foreach file,6_final.odb 6_final.v $(1).spef 6_final.func.sdc 6_final.shift.sdc 6_final.gds 6_final.png,build/$(1)/$(file))
+PARTITION_GDS := build/frl_bank/6_final.gds build/frl_ack/6_final.gds
+final-frl_top: $(foreach partition,frl_bank frl_ack,final-$(partition))
+
+$(foreach level,$(LEVELS),final-$(level)): final-%: route-%
+	@$(call physical_stage,$*,final,build/$*/5_route.odb,$(call FINAL_OUTPUTS,$*),$(call CONSTRAINTS,$*) flow/layout_image.py $(if $(filter frl_top,$*),$(ABSTRACTS) $(PARTITION_GDS)))
+
+# Partition views for the top: LEF, and Liberty of the routed partition with
+# its extracted parasitics, one session a corner
+abstract-frl_bank abstract-frl_ack: abstract-%: final-%
+	@$(call physical_stage,$*,abstract,build/$*/6_final.odb build/$*/$*.spef,$(foreach file,lef ss.lib tt.lib ff.lib,build/$*/$*.$(file)),$(call CONSTRAINTS,$*))
 
 # Sign-off
 # Each run writes to a folder of its own, so that the whole sign-off run of a
@@ -108,7 +129,7 @@ SIGNOFF := signoff run -j $(THREADS)
 
 # Mutants draw over each level's own RTL, so every level runs its own.
 $(foreach level,$(LEVELS),bench-$(level)): bench-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.bench
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/signoff/$*.bench
 
 early-frl_bank: place-frl_bank
 	$(SIGNOFF) signoff/frl_bank.toml --early build/frl_bank/2_place.odb --out build/signoff/frl_bank.early
@@ -119,3 +140,57 @@ early-frl_ack early-frl_top: early-%: synth-%
 # Floorplan and scan targets
 check-frl_bank: place-frl_bank
 	$(PYTHON) scripts/check_floorplan.py frl_bank
+
+# Whole sign-off
+# Every level from the checkout to GDS, the whole sign-off run of each, then
+# the project's own checks. The partitions run before the top, whose levels
+# check reads their runs.
+.PHONY: signoff signoff-frl_bank signoff-frl_ack signoff-frl_top checks
+SIGNOFF_THREADS := 7
+signoff: signoff-frl_bank signoff-frl_ack signoff-frl_top checks
+
+signoff-frl_bank signoff-frl_ack: signoff-%: final-% abstract-%
+	signoff run -j $(SIGNOFF_THREADS) signoff/$*.toml --out build/signoff/$*
+
+signoff-frl_top: final-frl_top signoff-frl_bank signoff-frl_ack
+	signoff run -j $(SIGNOFF_THREADS) signoff/frl_top.toml --out build/signoff/frl_top
+
+# The project's own checks: each runs on the design, and each is seen to fail
+# on its bad case, whose misses must match the case's expected lines.
+.PHONY: scan-flush scan-flush-broken reset-x flat-timing flat-timing-case check-targets check-targets-case
+checks: scan-flush scan-flush-broken reset-x flat-timing flat-timing-case check-targets check-targets-case
+
+# expect_misses OUTPUT, EXPECTED: every MISS line of EXPECTED starts a line of OUTPUT
+expect_misses = grep '^MISS' $(2) | while read -r line; do \
+  grep -q -F -- "$$line" $(1) || { echo "expected miss not reported: $$line"; exit 1; }; done
+
+scan-flush: final-frl_top
+	$(PYTHON) scripts/scan_flush.py frl_bank
+	$(PYTHON) scripts/scan_flush.py frl_ack
+	$(PYTHON) scripts/scan_flush.py frl_top
+
+scan-flush-broken: final-frl_bank
+	$(PYTHON) scripts/scan_flush.py --broken tests/cases/scan_broken_chain
+
+reset-x:
+	$(PYTHON) scripts/reset_x_sim.py --expect-x tests/cases/reset_x_unreset_flag
+	$(PYTHON) scripts/reset_x_sim.py
+
+flat-timing: final-frl_top
+	$(PYTHON) scripts/flat_timing.py --spef build/NAME/NAME.spef --out build/flat
+
+flat-timing-case: final-frl_top
+	mkdir -p build/checks
+	if $(PYTHON) scripts/flat_timing.py --spef build/NAME/NAME.spef --corners ss --modes func \
+	  --sdc tests/cases/flat_timing_short_period/frl_top.MODE.sdc --out build/checks/flat_case > build/checks/flat_case.txt 2>&1; then \
+	  echo "flat timing passed a period that is too short"; exit 1; fi
+	$(call expect_misses,build/checks/flat_case.txt,tests/cases/flat_timing_short_period/expected.txt)
+
+check-targets: signoff-frl_top
+	$(PYTHON) scripts/check_targets.py
+
+check-targets-case:
+	mkdir -p build/checks
+	if $(PYTHON) scripts/check_targets.py --build tests/cases/targets_over_limits > build/checks/targets_case.txt 2>&1; then \
+	  echo "the target check passed a layout over its limits"; exit 1; fi
+	$(call expect_misses,build/checks/targets_case.txt,tests/cases/targets_over_limits/expected.txt)

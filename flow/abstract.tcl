@@ -1,12 +1,14 @@
-# Abstract of a placed partition for the top: LEF and a timing view a corner
+# Abstract of a routed partition for the top: LEF and a timing view a corner
 
 source [file join [file dirname [info script]] platform.tcl]
 
-open_stage 2_place
+open_stage 6_final
 if {$design ni $partitions} {
   error "$design is not a partition"
 }
+set ::clock_tree_built 1
 read_constraints func
+set_propagated_clock [all_clocks]
 
 # The reset pins feed only synchronisers, which the constraints bound by a
 # path delay alone, so the view would have no check on them and the top
@@ -18,7 +20,7 @@ set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 # write_timing_model would count the inputs' driving cell into every arc,
 # which the top then counts again, so the view is written with ideal drive
 set_drive 0 [all_inputs]
-estimate_parasitics -placement
+read_spef $build/$design.spef
 
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
@@ -72,26 +74,8 @@ dict for {pin value} $constants {
   }
   set text [string map [list $group "$group\n      function : \"$value\";"] $text]
 }
-# Before the partition has its clock tree, the view's clock tree paths
-# would be the Elmore delay of one unbuffered net to every register (4 to 6
-# ns). We drop them, so that the top sees the partition's registers on an
-# ideal clock as its own.
-set kept {}
-set group {}
-foreach line [split $text \n] {
-  if {$group ne {} || $line eq "      timing() \{"} {
-    lappend group $line
-    if {$line eq "      \}"} {
-      if {![string match *_clock_tree_path* [join $group]]} {
-        lappend kept {*}$group
-      }
-      set group {}
-    }
-    continue
-  }
-  lappend kept $line
-}
-set text [join $kept \n]
+# The clock pins keep their clock tree path arcs, the partition's insertion
+# delay, so that the top's tree is balanced against them.
 set handle [open $view w]
 puts -nonewline $handle $text
 close $handle

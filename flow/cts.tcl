@@ -31,11 +31,15 @@ puts "cts: [expr {[llength $memory_clocks] / 2}] memory clock pins held off the 
 # 19. LVT buffers match the flops' flavour.
 set_wire_rc -clock -layer M5
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L
+clock_tree_synthesis -dont_use_dummy_load -sink_clustering_enable -repair_clock_nets -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L
 
-# Memory clock pins onto the nearest leaf net below the net they were on.
-# A leaf net is one that a tree buffer drives and that reaches a flop's
-# clock pin. We walk up through the tree's buffers to find where it starts.
+# Memory clock pins back onto the tree. A memory wants its clock a little
+# before the registers that launch its inputs, since its inputs need 50 ps of
+# hold, while its outputs, which leave well after the edge, have time to
+# spare. So each memory clock pin goes on the tree net, below the net it was
+# on, whose arrival at the pin is nearest to the earliest launching
+# register's clock less 10 ps, judged at the slow corner with the wire to the
+# pin counted at 0.3 ps/um. Only nets within 100 um of the pin are taken.
 proc tree_source {net stop} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[$net getName] eq $stop} {
@@ -44,63 +48,100 @@ proc tree_source {net stop} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+        set driver $iterm
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       return ""
     }
-    set net [[$driver findITerm A] getNet]
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return ""
 }
 
-proc leaf_nets {source} {
+# Nets that a tree buffer drives below SOURCE, each with its driver pin
+proc tree_nets {source} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+      continue
+    }
     set driver ""
-    set flops 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
-        incr flops
+        set driver $iterm
       }
     }
-    if {$driver eq "" || $flops == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     if {[tree_source $net $source] ne ""} {
-      lassign [$driver getLocation] x y
-      lappend found [list $net $x $y]
+      lappend found [list $net $driver]
     }
   }
   return $found
 }
 
-set leaves [dict create]
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set candidates [dict create]
+set targets [dict create]
 foreach {iterm name} $memory_clocks {
-  if {![dict exists $leaves $name]} {
-    dict set leaves $name [leaf_nets $name]
+  set inst [$iterm getInst]
+  set inst_name [$inst getName]
+  if {![dict exists $targets $inst_name]} {
+    set inputs [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"]
+    set arrivals {}
+    foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+      if {[string match */CLK [get_full_name $start]]} {
+        set arrival [get_property $start arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+          lappend arrivals $arrival
+        }
+      }
+    }
+    if {$arrivals eq {}} {
+      error "no register launches the inputs of $inst_name"
+    }
+    dict set targets $inst_name [expr {[tcl::mathfunc::min {*}$arrivals] - 10.0}]
   }
-  lassign [[$iterm getInst] getLocation] mx my
+  set target [dict get $targets $inst_name]
+  if {![dict exists $candidates $name]} {
+    dict set candidates $name [tree_nets $name]
+  }
+  lassign [iterm_centre $iterm] mx my
   set best ""
-  set distance 1e12
-  foreach leaf [dict get $leaves $name] {
-    lassign $leaf net x y
-    set d [expr {abs($x - $mx) + abs($y - $my)}]
-    if {$d < $distance} {
+  set best_cost 1e12
+  foreach candidate [dict get $candidates $name] {
+    lassign $candidate net driver
+    lassign [iterm_centre $driver] x y
+    set distance [microns [expr {abs($x - $mx) + abs($y - $my)}]]
+    if {$distance > 100.0} {
+      continue
+    }
+    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    set cost [expr {abs($arrival + 0.3 * $distance - $target)}]
+    if {$cost < $best_cost} {
       set best $net
-      set distance $d
+      set best_cost $cost
+      set best_distance $distance
+      set best_arrival $arrival
     }
   }
   if {$best eq ""} {
-    # No register shares the net, so the memory goes back on it
+    # No tree net is near, so the memory goes back on the net it was on
     set best [$block findNet $name]
-    set distance 0
+    set best_distance 0
+    set best_arrival 0
   }
   $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [microns $distance]]
+  puts [format "cts: %s/%s on %s, %.1f um away, driver at %.1f ps for a target of %.1f ps" \
+    $inst_name [[$iterm getMTerm] getName] [$best getName] $best_distance $best_arrival $target]
 }
 
 estimate_parasitics -placement
@@ -118,8 +159,14 @@ report_clock_latency
 # Repair
 # The hold margin covers the few picoseconds that flat timing reads worse
 # than the partition alone.
+# Hold at the memories' inputs (50 ps in their views) and across the
+# gated branches of the tree takes many buffers, so the budget is raised from
+# the tool's 20% of the cells. Hold misses that remain are reported, and
+# repaired again after global route.
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 40} message]} {
+  utl::warn FLW 3 "hold repair stopped: $message"
+}
 detailed_placement
 utl::teeStringBegin
 set failed [catch {check_placement -verbose} message]

@@ -1,5 +1,6 @@
-# Picture of a placed level
-# klayout -zz -r flow/layout_image.py -rd layout=FILE.def -rd lefs=A.lef,B.lef -rd out=FILE.png -rd width=W -rd height=H
+# Picture of a placed or routed level
+# klayout -zz -r flow/layout_image.py -rd layout=FILE.def -rd lefs=A.lef,B.lef -rd out=FILE.png -rd width=W -rd height=H [-rd wires=M2,M3]
+# With wires, the routing on the named layers is drawn over the cells.
 import os
 import re
 
@@ -35,6 +36,10 @@ styles = [
     ("halos", "#e06000", 1),
     ("pins", "#00a000", 0),
 ]
+wire_layers = [name for name in globals().get("wires", "").split(",") if name]
+wire_colors = ["#c03030", "#30a030", "#3050d0", "#d09000", "#a030c0", "#20a0a0"]
+for index, name in enumerate(wire_layers):
+    styles.append((name, wire_colors[index % len(wire_colors)], 0))
 layers = {name: picture.layer(pya.LayerInfo(index + 1, 0, name)) for index, (name, _, _) in enumerate(styles)}
 
 canvas.shapes(layers["die"]).insert(top.bbox())
@@ -56,6 +61,8 @@ for index in source.layer_indexes():
         target = "halos"
     elif text.startswith(("M4.PIN", "M5.PIN")):
         target = "pins"
+    elif text.split(" ")[0] in wire_layers:
+        target = text.split(" ")[0]
     if target:
         canvas.shapes(layers[target]).insert(top.shapes(index))
 

@@ -67,7 +67,7 @@ if {$design eq "frl_bank"} {
       # One tie for every six spares
       if {$count % 6 == 0} {
         set tie [odb::dbInst_create $block $tie_master spare_tie_[expr {$count / 6}]]
-        set tie_net [odb::dbNet_create $block spare_tie_[expr {$count / 6}]]
+        set tie_net [odb::dbNet_create $block spare_low_[expr {$count / 6}]]
         [$tie findITerm L] connect $tie_net
         $tie setLocation $x $y
         $tie setPlacementStatus PLACED
@@ -101,7 +101,7 @@ if {$design eq "frl_bank"} {
   }
   global_connect
   set_dont_touch [get_cells $kept]
-  set_dont_touch [get_nets spare_tie_*]
+  set_dont_touch [get_nets spare_low_*]
   puts "place: $count spare cells beside [$tarpit getName]"
 }
 

@@ -95,8 +95,11 @@ proc set_parasitics_model {} {
 }
 
 # Cells that repair and the spares may not use
+# The kit's hold buffers (HB*xp67) are freed from the bar on *xp* cells:
+# each gives the delay of several plain buffers, so hold repair needs fewer.
 proc set_cell_restrictions {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+  unset_dont_use {HB*xp67_ASAP7*}
 }
 
 # Reading the synthesised netlist starts the floorplan. Every later stage

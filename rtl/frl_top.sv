@@ -234,6 +234,11 @@ module frl_top (
   logic         egress_ready;
   logic [255:0] egress_data;
   logic         egress_last;
+  logic         held_last;
+
+  // The skid register's data flops have no reset, so ack_last is qualified
+  // by ack_valid: no control output is unknown after reset.
+  assign ack_last = ack_valid & held_last;
 
   frl_skid_register #(.WIDTH(257)) u_egress_output (
     .clock     (clk_core),
@@ -245,7 +250,7 @@ module frl_top (
     .in_data   ({egress_last, egress_data}),
     .out_valid (ack_valid),
     .out_ready (ack_ready),
-    .out_data  ({ack_last, ack_data})
+    .out_data  ({held_last, ack_data})
   );
 
   // Top ring node and registers

@@ -71,7 +71,7 @@ def read_lefs(paths):
         for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
             name, body = match.group(1), match.group(2)
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            kind = re.search(r"CLASS\s+(\w+)", body)
+            kind = re.search(r"CLASS\s+(\w+)(?:\s+(\w+))?", body)
             pins = []
             for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1", body, re.S | re.M):
                 if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
@@ -80,7 +80,8 @@ def read_lefs(paths):
                 if rect:
                     pins.append(tuple(float(value) for value in rect.groups()))
             masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
-                             "class": kind.group(1) if kind else "", "pins": pins}
+                             "class": kind.group(1) if kind else "", "subclass": kind.group(2) if kind else None,
+                             "pins": pins}
     return masters
 
 

@@ -99,3 +99,9 @@ reason = "the ring node's request, acknowledge, open and closed levels and the s
 scheme = "qualified"
 from = ["*u_ring_node.request_write_reg", "*u_ring_node.request_address*", "*u_ring_node.request_data*", "*u_ring_node.acknowledge_data*"]
 reason = "held handshake data: the core side takes the request fields only after the request has passed its synchroniser, and the ring side takes the read data only after the acknowledge has"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "frl_ack_egress"
+text = ["lane == LAST_LANE ? '0 : lane + 1'b1"]
+reason = "With the one ACK lane that the design is built with, lane 0 is also the last lane, so the turn always wraps to 0."

@@ -103,3 +103,19 @@ reason = "the ring node's request, acknowledge, open and closed levels and the s
 scheme = "qualified"
 from = ["*u_ring_node.request_write_reg", "*u_ring_node.request_address*", "*u_ring_node.request_data*", "*u_ring_node.acknowledge_data*"]
 reason = "held handshake data: the core side takes the request fields only after the request has passed its synchroniser, and the ring side takes the read data only after the acknowledge has"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "frl_ack_egress"
+text = ["lane == LAST_LANE ? '0 : lane + 1'b1"]
+reason = "With the one ACK lane that the design is built with, lane 0 is also the last lane, so the turn always wraps to 0."
+
+[[coverage.exclude]]
+module = "frl_bank_arbiter"
+text = ["else if (!(&release_wait))"]
+reason = "A waiting release forces a lane cycle at a count of 14 and, as it comes first, takes the next free cycle, so the 5-bit count never reaches 31 and the hold at saturation is never used."
+
+[[coverage.exclude]]
+module = "frl_bank_arbiter"
+text = ["else if (!(&command_wait))"]
+reason = "A ring command forces lane cycles from a count of 62, and from then on every other lane cycle is free. Only a release goes ahead of it, and the four-entry release queue, refilled at most once in three cycles, can offer at most 26 releases for the 32 free cycles before the 7-bit count would reach 127."

@@ -309,6 +309,7 @@ module frl_tb;
   int loss_plan [int];
   int losses_withheld = 0;
   int losses_corrupted = 0;
+  int losses_beats = 0;
 
   // Flood of the ring_busy run: one bucket, checked by a small model
   logic [23:0] flood_tokens = 0;
@@ -406,6 +407,10 @@ module frl_tb;
       lost = 1;
       losses_corrupted++;
       u_header.push(corrupt(header), due);
+    end else if (plan == 3 || plan == 4) begin
+      lost = 1;
+      losses_beats++;
+      u_header.push_beats(header, due, plan == 3 ? 3 : 1);
     end else if (!lost) begin
       u_header.push(header, due);
     end
@@ -1855,6 +1860,93 @@ module frl_tb;
     ring_sync();
   endtask
 
+  // ageing, in every bank: under a flood of one tarpitted flow the unit is wanted in every cycle, so each walk
+  // step waits until it is forced after 64 cycles. With 33 slots in use a walk outlasts two 1,024-cycle ticks, so
+  // the second walk must follow the first at once. A forced step shows in the verdicts as four or more busy
+  // packets in a row.
+  task automatic forced_walk_checks();
+    for (int b = 0; b < 4; b++)
+      forced_walk_check(b);
+  endtask
+
+  task automatic forced_walk_check(input int bank);
+    localparam int IDLE_FLOWS = 32;
+    localparam int FLOOD_LENGTH = 9000;
+    logic [31:0] free;
+    int          buckets [$];
+    int          sent_before;
+    int          busy_run;
+    int          widest;
+    longint      steps [$];
+    logic [31:0] value;
+
+    ring_read(1 + bank, FREE_SLOTS, free);
+    if (free < IDLE_FLOWS + 1) begin
+      fail($sformatf("bank%0d has %0d free tarpit slots, the forced walk check needs %0d", bank, free,
+                     IDLE_FLOWS + 1));
+      return;
+    end
+    unused_buckets(bank, IDLE_FLOWS + 1, buckets);
+    tarpit_profile_zero(bank, 16'h0200);
+    ring_write(1 + bank, AGE_LIMIT, 32'd2);
+
+    // idle flows, one slot each
+    for (int k = 1; k <= IDLE_FLOWS; k++)
+      desc_queue.push_back(tarpit_packet(5, buckets[k] * 4 + bank, 32'hc000_0000 + k, 32'hd000_0000 + k, FLAG_ACK,
+                                         TARPIT_ACK, MASK_REASON_ACK, 0, 0));
+    wait_directed($sformatf("idle tarpit flows in bank%0d", bank));
+    ring_check(1 + bank, FREE_SLOTS, free - IDLE_FLOWS, 32'hffffffff, "FREE_SLOTS after the idle tarpit flows");
+
+    // The flood flow may get an ACK, a busy unit or no header credit, so only the code is checked. Ageing is
+    // switched on once the flood has started, so that the first walk cannot run ahead of it.
+    directed_verdicts.delete();
+    directed_edges.delete();
+    sent_before = desc_sent;
+    for (int k = 0; k < FLOOD_LENGTH; k++)
+      desc_queue.push_back(tarpit_packet(k == 0 ? 2 : 0, buckets[0] * 4 + bank, 32'he000_0000 + k, 32'hf000_0000,
+                                         FLAG_ACK, 64'h02, 64'h03, 0, 0));
+    while (desc_sent == sent_before)
+      @(posedge clk_core);
+    ring_write(1 + bank, AGE_TICK, 32'd1);
+
+    // the second walk has aged out every idle flow well before the flood ends
+    while (desc_sent - sent_before < 7500)
+      @(posedge clk_core);
+    ring_read(1 + bank, FREE_SLOTS, value);
+    note($sformatf("bank%0d: FREE_SLOTS read %0d descriptors into the flood", bank, desc_sent - sent_before));
+    if (desc_queue.size() == 0)
+      fail($sformatf("bank%0d: the flood ended before FREE_SLOTS was read in the forced walk check", bank));
+    else if (value + 1 < free)
+      fail($sformatf("bank%0d: FREE_SLOTS is %0d during a tarpit flood with ageing, expected at least %0d: %s", bank,
+                     value, free - 1, "the walks did not take the unit after waiting 64 cycles"));
+    wait_directed($sformatf("tarpit flood with ageing in bank%0d", bank));
+    ring_write(1 + bank, AGE_TICK, 32'd0);
+
+    // Forced steps
+    busy_run = 0;
+    foreach (directed_verdicts[i]) begin
+      busy_run = directed_verdicts[i][4:3] == 2'd1 ? busy_run + 1 : 0;
+      if (busy_run == 4)
+        steps.push_back(directed_edges[i]);
+    end
+    if (steps.size() < 2 * (IDLE_FLOWS + 1)) begin
+      fail($sformatf("bank%0d: %0d forced walk steps during the tarpit flood, expected at least %0d", bank,
+                     steps.size(), 2 * (IDLE_FLOWS + 1)));
+      return;
+    end
+
+    // Between the two walks the pointer only runs over the free slots, some 290 cycles in all.
+    widest = 0;
+    for (int k = 1; k < 2 * (IDLE_FLOWS + 1); k++)
+      if (int'(steps[k] - steps[k - 1]) > widest)
+        widest = int'(steps[k] - steps[k - 1]);
+    if (widest > 450)
+      fail($sformatf("bank%0d: %0d cycles between two forced walk steps, so the tick during the first walk %s", bank,
+                     widest, "did not start the second at once"));
+    $display("ageing: bank%0d, %0d forced walk steps during the flood, at most %0d cycles apart in the first two walks",
+             bank, steps.size(), widest);
+  endtask
+
   // Forced lane cycles seen on desc_ready between two edges, as runs of stalled cycles
   function automatic int stall_runs(longint from, longint to, output longint first);
     int     runs;
@@ -2637,7 +2729,7 @@ module frl_tb;
     endcase
   endfunction
 
-  // headers: some headers withheld, one corrupted, three lost in a row
+  // headers: some headers withheld, one corrupted, three lost in a row, one sent as three beats and one as one
   task automatic plan_losses();
     int sure;
     sure = 0;
@@ -2653,6 +2745,8 @@ module frl_tb;
     loss_plan[sure / 2] = 1;
     loss_plan[sure / 2 + 1] = 1;
     loss_plan[sure / 2 + 2] = 1;
+    loss_plan[sure * 3 / 4] = 3;
+    loss_plan[sure * 5 / 6] = 4;
   endtask
 
   // workload: the three figures
@@ -2821,10 +2915,10 @@ module frl_tb;
       u_ack.ready_percent = 100;
       u_header.gap_percent = 0;
       if (test_name == "headers") begin
-        expected_mismatches = losses_corrupted;
-        expected_passed = losses_withheld + losses_corrupted;
-        if (expected_passed != 5)
-          fail($sformatf("only %0d of the 5 planned headers were lost", expected_passed));
+        expected_mismatches = losses_corrupted + losses_beats;
+        expected_passed = losses_withheld + losses_corrupted + losses_beats;
+        if (expected_passed != 7)
+          fail($sformatf("only %0d of the 7 planned headers were lost", expected_passed));
         after_adjust[register_key(HOP_ACK, ACK_COUNT)] = -expected_passed;
         after_adjust[register_key(HOP_ACK, MISMATCH_COUNT)] = expected_mismatches;
         after_adjust[register_key(HOP_ACK, PASSED_COUNT)] = expected_passed;
@@ -2855,6 +2949,7 @@ module frl_tb;
       "corners": large_length_checks();
       "spacing": refill_checks();
       "headers": job_timeout_check();
+      "ageing": forced_walk_checks();
       "ring_busy": ring_busy_checks();
       default: directed_part = 0;
     endcase

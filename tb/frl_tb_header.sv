@@ -13,6 +13,7 @@ module frl_tb_header (
   typedef struct {
     logic [511:0] bytes;
     longint       due;
+    int           beats;
   } item_t;
 
   item_t  queue [$];
@@ -21,7 +22,7 @@ module frl_tb_header (
   int     completed = 0;
   longint done_edges [$];
   bit     presenting = 0;
-  bit     second = 0;
+  int     beat = 0;
   logic [31:0] random_state = 32'h2545_f491;
 
   initial begin
@@ -39,38 +40,44 @@ module frl_tb_header (
 
   always @(negedge clk_core) begin
     if (!presenting) begin
-      if (second)
+      if (beat > 0)
         presenting = !idle_cycle();
       else if (!pause && queue.size() > 0 && queue[0].due <= cycle)
         presenting = !idle_cycle();
     end
 
+    // Beats after the first repeat bytes 32 to 63
     hdr_valid = presenting;
-    hdr_last = presenting && second;
+    hdr_last = presenting && beat == queue[0].beats - 1;
     if (presenting)
-      hdr_data = second ? queue[0].bytes[511:256] : queue[0].bytes[255:0];
+      hdr_data = beat > 0 ? queue[0].bytes[511:256] : queue[0].bytes[255:0];
     else
       hdr_data = 0;
 
     if (presenting && hdr_ready) begin
       presenting = 0;
-      if (second) begin
-        second = 0;
+      if (beat == queue[0].beats - 1) begin
+        beat = 0;
         void'(queue.pop_front());
         completed++;
         done_edges.push_back(cycle);
       end else begin
-        second = 1;
+        beat++;
       end
     end
   end
 
   function automatic void push(input logic [511:0] bytes, input longint due);
-    queue.push_back('{bytes: bytes, due: due});
+    queue.push_back('{bytes: bytes, due: due, beats: 2});
+  endfunction
+
+  // A header sent with the wrong number of beats
+  function automatic void push_beats(input logic [511:0] bytes, input longint due, input int beats);
+    queue.push_back('{bytes: bytes, due: due, beats: beats});
   endfunction
 
   // No header started and none half sent
   function automatic bit idle();
-    return !presenting && !second;
+    return !presenting && beat == 0;
   endfunction
 endmodule

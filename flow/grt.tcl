@@ -1,0 +1,65 @@
+# Global route, repair against routed wire estimates, antenna repair
+
+source [file join [file dirname [info script]] platform.tcl]
+
+open_stage 3_cts
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+
+# Partitions route signals on M2 to M6, the top on M2 to M7. The kit's
+# layer adjustment, as at placement
+set top_layer [expr {$design in $partitions ? "M6" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+pin_access
+set congestion $build/4_grt_congestion.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion -congestion_iterations 100
+
+estimate_parasitics -global_routing
+puts "grt: before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair against the routed estimates. Each repair reroutes only the nets it
+# touched
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# Antennas: diodes where the routed estimate breaks the ratio
+repair_antennas -iterations 5 -ratio_margin 20
+utl::teeStringBegin
+set failed [catch {check_placement -verbose} message]
+utl::teeStringEnd
+if {$failed} {
+  error "placement is not legal after repair: $message"
+}
+check_antennas -report_file $build/4_grt_antennas.rpt
+global_connect
+save_stage 4_grt
+
+# Results
+estimate_parasitics -global_routing
+set report $build/4_grt_timing.rpt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_clock_skew >> $report
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
+report_design_area >> $report
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area

@@ -1,0 +1,54 @@
+# Detailed route, antenna repair on the routed wires, fill
+
+source [file join [file dirname [info script]] platform.tcl]
+
+open_stage 4_grt
+set top_layer [expr {$design in $partitions ? "M6" : "M7"}]
+
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set drc $build/5_route_drc.rpt
+set route_args [list -output_drc $drc -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas on the routed wires: diodes, then a new route, up to three times
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas -iterations 1
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $build/5_route_antennas.rpt
+
+# Fill and decap, LVT and RVT alike have no pins but the supplies
+set fillers {}
+foreach flavour {R L SL} {
+  foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    if {[[ord::get_db] findMaster ${kind}_ASAP7_75t_$flavour] ne "NULL"} {
+      lappend fillers ${kind}_ASAP7_75t_$flavour
+    }
+  }
+  if {$fillers ne {}} {
+    break
+  }
+}
+filler_placement $fillers
+global_connect
+utl::teeStringBegin
+set failed [catch {check_placement -verbose} message]
+utl::teeStringEnd
+if {$failed} {
+  error "placement is not legal after fill: $message"
+}
+
+# The router's last count of violations, which must be none
+set violations 0
+if {[file exists $drc]} {
+  set handle [open $drc]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "route: $violations routing violations"
+if {$violations > 0} {
+  save_stage 5_route_failed
+  error "detailed route leaves $violations violations, see $drc"
+}
+save_stage 5_route
+report_design_area
