@@ -147,13 +147,15 @@ check-frl_bank: place-frl_bank
 # check reads their runs.
 .PHONY: signoff signoff-frl_bank signoff-frl_ack signoff-frl_top checks
 SIGNOFF_THREADS := 7
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS :=
 signoff: signoff-frl_bank signoff-frl_ack signoff-frl_top checks
 
 signoff-frl_bank signoff-frl_ack: signoff-%: final-% abstract-%
-	signoff run -j $(SIGNOFF_THREADS) signoff/$*.toml --out build/signoff/$*
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/$*.toml --out build/signoff/$*
 
 signoff-frl_top: final-frl_top signoff-frl_bank signoff-frl_ack
-	signoff run -j $(SIGNOFF_THREADS) signoff/frl_top.toml --out build/signoff/frl_top
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/frl_top.toml --out build/signoff/frl_top
 
 # The project's own checks: each runs on the design, and each is seen to fail
 # on its bad case, whose misses must match the case's expected lines.

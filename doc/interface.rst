@@ -160,6 +160,11 @@ Bytes       Field
 54 to 63    Options or payload
 =========== ====================================
 
+A header of one beat, or of more than two, is taken whole up to its
+hdr_last beat and dropped without pairing, and counts in MISMATCH_COUNT. The
+job that waited for it is then passed or timed out like a job whose header
+never came.
+
 An ACK frame is two beats, with ack_last 1 on the second. It holds:
 
 =========== ================================================================

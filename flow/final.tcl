@@ -1,5 +1,5 @@
-# Final database, hand-off views and GDS: netlist, SPEF, SDC, DEF, GDS and
-# the layout picture
+# Fill, final database, hand-off views and GDS: netlist, SPEF, SDC, DEF,
+# GDS and the layout picture
 
 source [file join [file dirname [info script]] platform.tcl]
 
@@ -10,6 +10,26 @@ if {![design_is_routed]} {
 }
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+
+# Fill and decap. Each threshold flavour's implant needs fill of its own
+# flavour, so every flavour in the database gives its fill cells.
+set fillers {}
+foreach flavour {R L SL} {
+  foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    if {[[ord::get_db] findMaster ${kind}_ASAP7_75t_$flavour] ne "NULL"} {
+      lappend fillers ${kind}_ASAP7_75t_$flavour
+    }
+  }
+}
+filler_placement $fillers
+global_connect
+utl::teeStringBegin
+set failed [catch {check_placement -verbose} message]
+utl::teeStringEnd
+if {$failed} {
+  error "placement is not legal after fill: $message"
+}
+
 save_stage 6_final
 
 # Netlist without the cells that have no logic
@@ -73,7 +93,7 @@ set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python
 exec $python $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform_dir/KLayout/asap7.lyt --output $build/6_final.lyt \
   --lef-files {*}$lefs --reference-dir $build >@ stdout 2>@ stderr
-exec env GDS_ALLOW_EMPTY {fake(ram|regfile).*} klayout -zz -rd design_name=$design -rd in_def=$build/6_final.def \
+exec env {GDS_ALLOW_EMPTY=fake(ram|regfile).*} klayout -zz -rd design_name=$design -rd in_def=$build/6_final.def \
   -rd in_files=[join $gds " "] -rd seal_file= -rd layer_map= -rd out_file=$build/6_final.gds \
   -rd tech_file=$build/6_final.lyt -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 puts "final: $build/6_final.gds"

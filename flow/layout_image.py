@@ -21,6 +21,8 @@ config.read_lef_with_def = False
 config.lef_files = [name for name in lefs.split(",") if name]
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE (0/0)"
+# Supply rails and straps would cover the signal wires
+config.produce_special_routing = False
 source = pya.Layout()
 source.read(layout, options)
 top = source.top_cell()

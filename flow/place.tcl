@@ -110,8 +110,14 @@ check_constraints
 global_connect
 save_stage 2_1_global_place
 
+# Scan enable is a constant in both modes' constraints, and repair_design
+# leaves constant nets alone, so it would stay one net to every scan flop.
+# It is repaired with the case analysis lifted, which buffers it like any
+# other high-fanout net, and the case analysis is set again after.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 save_stage 2_2_repair_design
 

@@ -1,4 +1,4 @@
-# Detailed route, antenna repair on the routed wires, fill
+# Detailed route and antenna repair on the routed wires
 
 source [file join [file dirname [info script]] platform.tcl]
 
@@ -16,27 +16,6 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $build/5_route_antennas.rpt
-
-# Fill and decap, LVT and RVT alike have no pins but the supplies
-set fillers {}
-foreach flavour {R L SL} {
-  foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    if {[[ord::get_db] findMaster ${kind}_ASAP7_75t_$flavour] ne "NULL"} {
-      lappend fillers ${kind}_ASAP7_75t_$flavour
-    }
-  }
-  if {$fillers ne {}} {
-    break
-  }
-}
-filler_placement $fillers
-global_connect
-utl::teeStringBegin
-set failed [catch {check_placement -verbose} message]
-utl::teeStringEnd
-if {$failed} {
-  error "placement is not legal after fill: $message"
-}
 
 # The router's last count of violations, which must be none
 set violations 0
