@@ -117,10 +117,10 @@ final-frl_top: $(foreach partition,frl_bank frl_ack,final-$(partition))
 $(foreach level,$(LEVELS),final-$(level)): final-%: route-%
 	@$(call physical_stage,$*,final,build/$*/5_route.odb,$(call FINAL_OUTPUTS,$*),$(call CONSTRAINTS,$*) flow/layout_image.py $(if $(filter frl_top,$*),$(ABSTRACTS) $(PARTITION_GDS)))
 
-# Partition views for the top: LEF, and Liberty of the routed partition with
-# its extracted parasitics, one session a corner
-abstract-frl_bank abstract-frl_ack: abstract-%: final-%
-	@$(call physical_stage,$*,abstract,build/$*/6_final.odb build/$*/$*.spef,$(foreach file,lef ss.lib tt.lib ff.lib,build/$*/$*.$(file)),$(call CONSTRAINTS,$*))
+# Partition views for the top: LEF, and Liberty of the partition after
+# global route, one session a corner
+abstract-frl_bank abstract-frl_ack: abstract-%: grt-%
+	@$(call physical_stage,$*,abstract,build/$*/4_grt.odb,$(foreach file,lef ss.lib tt.lib ff.lib,build/$*/$*.$(file)),$(call CONSTRAINTS,$*))
 
 # Sign-off
 # Each run writes to a folder of its own, so that the whole sign-off run of a
@@ -151,11 +151,15 @@ SIGNOFF_THREADS := 7
 SIGNOFF_ARGS :=
 signoff: signoff-frl_bank signoff-frl_ack signoff-frl_top checks
 
+# signoff_run NAME: the whole run, its printed lines kept in build/signoff/NAME.txt
+signoff_run = mkdir -p build/signoff; signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/$(1).toml \
+  --out build/signoff/$(1) > build/signoff/$(1).txt 2>&1; status=$$?; cat build/signoff/$(1).txt; exit $$status
+
 signoff-frl_bank signoff-frl_ack: signoff-%: final-% abstract-%
-	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/$*.toml --out build/signoff/$*
+	$(call signoff_run,$*)
 
 signoff-frl_top: final-frl_top signoff-frl_bank signoff-frl_ack
-	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/frl_top.toml --out build/signoff/frl_top
+	$(call signoff_run,frl_top)
 
 # The project's own checks: each runs on the design, and each is seen to fail
 # on its bad case, whose misses must match the case's expected lines.

@@ -1,8 +1,14 @@
-# Abstract of a routed partition for the top: LEF and a timing view a corner
+# Abstract of a partition for the top: LEF and a timing view a corner
+#
+# The views come from the partition after global route, with its clock tree
+# and repair done and parasitics estimated from the global routes, so that
+# the top's floorplan, placement and clock tree need not wait for the
+# partition's detailed route (over an hour for the ACK partition). The top's
+# GDS still takes the routed partition's.
 
 source [file join [file dirname [info script]] platform.tcl]
 
-open_stage 6_final
+open_stage 4_grt
 if {$design ni $partitions} {
   error "$design is not a partition"
 }
@@ -20,7 +26,9 @@ set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 # write_timing_model would count the inputs' driving cell into every arc,
 # which the top then counts again, so the view is written with ideal drive
 set_drive 0 [all_inputs]
-read_spef $build/$design.spef
+set top_layer M6
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+estimate_parasitics -global_routing
 
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
