@@ -31,11 +31,23 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+if {$design in $partitions} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+} else {
+  # At the top, setup repair inside an incremental route stopped with
+  # GRT-0228 (an edge usage of 65535 against a limit of 3300), so the top
+  # repairs on the global-route parasitics first and reroutes the moved and
+  # new cells after legalisation.
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+}
 
 # Antennas: diodes where the routed estimate breaks the ratio
 repair_antennas -iterations 5 -ratio_margin 20

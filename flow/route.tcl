@@ -8,6 +8,13 @@ set top_layer [expr {$design in $partitions ? "M6" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set drc $build/5_route_drc.rpt
 set route_args [list -output_drc $drc -drc_report_iter_step 10 -verbose 1]
+# DROUTE_END_ITER caps the router's repair passes, for a first pass on a
+# level whose routing would not converge in the time at hand; the violations
+# that remain are reported and the database is kept.
+set capped [info exists ::env(DROUTE_END_ITER)]
+if {$capped} {
+  lappend route_args -droute_end_iter $::env(DROUTE_END_ITER)
+}
 detailed_route {*}$route_args
 
 # Antennas on the routed wires: diodes, then a new route, up to three times
@@ -26,8 +33,11 @@ if {[file exists $drc]} {
 }
 puts "route: $violations routing violations"
 if {$violations > 0} {
-  save_stage 5_route_failed
-  error "detailed route leaves $violations violations, see $drc"
+  if {!$capped} {
+    save_stage 5_route_failed
+    error "detailed route leaves $violations violations, see $drc"
+  }
+  utl::warn FLW 4 "detailed route stopped after $::env(DROUTE_END_ITER) passes with $violations violations, see $drc"
 }
 save_stage 5_route
 report_design_area
