@@ -23,7 +23,7 @@ stage_env = env DESIGN=$(1) BUILD=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DI
 # Continuous integration
 # The three bench checks build the same bench, so they run side by side
 # under make -j with the flow of the bank.
-test: lint bench-frl_bank bench-frl_ack bench-frl_top early-frl_bank early-frl_ack early-frl_top check-frl_bank reset-x check-targets-case
+test: lint bench-frl_bank bench-frl_ack bench-frl_top early-frl_bank early-frl_ack early-frl_top check-frl_bank reset-x latency check-targets-case
 
 # RTL lint
 # The kit's flop and clock gate models stand in for the cells that the RTL
@@ -166,8 +166,8 @@ signoff-frl_top: final-frl_top signoff-frl_bank signoff-frl_ack
 
 # The project's own checks: each runs on the design, and each is seen to fail
 # on its bad case, whose misses must match the case's expected lines.
-.PHONY: scan-flush scan-flush-broken reset-x flat-timing flat-timing-case check-targets check-targets-case
-checks: scan-flush scan-flush-broken reset-x flat-timing flat-timing-case check-targets check-targets-case
+.PHONY: scan-flush scan-flush-broken reset-x latency flat-timing flat-timing-case check-targets check-targets-case
+checks: scan-flush scan-flush-broken reset-x latency flat-timing flat-timing-case check-targets check-targets-case
 
 # expect_misses OUTPUT, EXPECTED: every MISS line of EXPECTED starts a line of OUTPUT
 expect_misses = grep '^MISS' $(2) | while read -r line; do \
@@ -184,6 +184,10 @@ scan-flush-broken: final-frl_bank
 reset-x:
 	$(PYTHON) scripts/reset_x_sim.py --expect-x tests/cases/reset_x_unreset_flag
 	$(PYTHON) scripts/reset_x_sim.py
+
+latency:
+	$(PYTHON) scripts/latency.py --bad tests/cases/latency_extra_stage
+	$(PYTHON) scripts/latency.py
 
 flat-timing: final-frl_top
 	$(PYTHON) scripts/flat_timing.py --spef build/NAME/NAME.spef --out build/flat
