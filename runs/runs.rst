@@ -1,21 +1,28 @@
 Runs
 ====
 
-==================== ======= ========= ====== === ======= ======== === ======== ===================
-Run                  Commit  Stage     WNS ps TNS Hold ps Overflow DRC Area um2 Record
-==================== ======= ========= ====== === ======= ======== === ======== ===================
-bank trial synthesis dcf9032 synthesis -28                             1,962    Trial synthesis    
-ack trial synthesis  dcf9032 synthesis -130                            4,956    Trial synthesis    
-top trial synthesis  dcf9032 synthesis -221                            2,361    Trial synthesis    
-bank synthesis       dc03899 synthesis +1.4                            1,887    Trial synthesis    
-ack synthesis        dc03899 synthesis +120                            4,780    Trial synthesis    
-top synthesis        dc03899 synthesis +256                            2,370    Trial synthesis    
-bank placement       dc03899 placement +0.1   0   -7.1    none         4,748    Trial placement    
-ack placement        dc03899 placement +7.5   0   -6.7    none         8,869    Trial placement    
-top placement        dc03899 placement +85    0   -8.6    none         57,318   Trial placement    
-bench and mutants    f679fae RTL bench                                          Bench and mutants
-==================== ======= ========= ====== === ======= ======== === ======== ===================
+==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
+Run                  Commit  Stage     WNS ps TNS ps Hold ps Overflow DRC    Area um2 Record
+==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
+bank trial synthesis dcf9032 synthesis -28                                    1,962    Trial synthesis
+ack trial synthesis  dcf9032 synthesis -130                                   4,956    Trial synthesis
+top trial synthesis  dcf9032 synthesis -221                                   2,361    Trial synthesis
+bank synthesis       dc03899 synthesis +1.4                                   1,887    Trial synthesis
+ack synthesis        dc03899 synthesis +120                                   4,780    Trial synthesis
+top synthesis        dc03899 synthesis +256                                   2,370    Trial synthesis
+bank placement       dc03899 placement +0.1   0      -7.1    none            4,748    Trial placement
+ack placement        dc03899 placement +7.5   0      -6.7    none            8,869    Trial placement
+top placement        dc03899 placement +85    0      -8.6    none            57,318   Trial placement
+bench and mutants    f679fae RTL bench                                                 Bench and mutants
+bank sign-off        bcf6c36 signoff   +5.8   0      +6.6    0        7,315  4,900    First pass to GDS
+ack sign-off         e9eaf3a signoff   -68.5  -5,070 -47.7   15,867   9,702  10,715   First pass to GDS
+top sign-off         e9eaf3a signoff   -55.4  -209   -27.4   0        24,713 57,889   First pass to GDS
+==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells
 alone. Placement rows have ideal clocks and placement parasitics; the top's
 area includes the partition abstracts. DRC is not run before routing.
+Sign-off rows are whole sign-off runs: WNS is setup at SS and hold at FF, in
+both modes, with extracted parasitics; overflow there is the detailed
+router's violation count; DRC counts the deck's markers; area is cells and
+memories.

@@ -1,0 +1,58 @@
+name,figure,value
+frl_ack,bench_ack_lane_interval_cycles,8
+frl_ack,bench_cycles,44355
+frl_ack,bench_desc_per_kcycle,1000
+frl_ack,bench_verdict_latency_cycles,14
+frl_ack,bench_workload_end_ns,33091.9
+frl_ack,bench_workload_start_ns,14212.9
+frl_ack,cell_area_um2,7602.46
+frl_ack,core_area_um2,16840.5
+frl_ack,die_area_um2,17424.8
+frl_ack,excepted_endpoints,288
+frl_ack,exceptions,8
+frl_ack,hold_slack_ns,-0.04771
+frl_ack,max_delays_ns,18.9434
+frl_ack,period_ns,0.9434
+frl_ack,power_mw,16.7975
+frl_ack,setup_slack_ns,-0.068539
+frl_ack,synth_cells,23312
+frl_ack,timed_endpoints,49144
+frl_ack,wire_length_um,378409
+frl_bank,bench_ack_lane_interval_cycles,8
+frl_bank,bench_cycles,44355
+frl_bank,bench_desc_per_kcycle,1000
+frl_bank,bench_verdict_latency_cycles,14
+frl_bank,bench_workload_end_ns,33091.9
+frl_bank,bench_workload_start_ns,14212.9
+frl_bank,cell_area_um2,2269.89
+frl_bank,core_area_um2,8756.34
+frl_bank,die_area_um2,9236.78
+frl_bank,excepted_endpoints,352
+frl_bank,exceptions,8
+frl_bank,hold_slack_ns,0.006571
+frl_bank,max_delays_ns,18.9434
+frl_bank,period_ns,0.9434
+frl_bank,power_mw,63.3365
+frl_bank,setup_slack_ns,0.005776
+frl_bank,synth_cells,14188
+frl_bank,timed_endpoints,12744
+frl_bank,wire_length_um,118826
+frl_top,bench_ack_lane_interval_cycles,8
+frl_top,bench_cycles,44355
+frl_top,bench_desc_per_kcycle,1000
+frl_top,bench_verdict_latency_cycles,14
+frl_top,bench_workload_end_ns,33091.9
+frl_top,bench_workload_start_ns,14212.9
+frl_top,cell_area_um2,3517.22
+frl_top,core_area_um2,75019.1
+frl_top,die_area_um2,77529.1
+frl_top,excepted_endpoints,268
+frl_top,exceptions,8
+frl_top,hold_slack_ns,-0.027396
+frl_top,max_delays_ns,18.9434
+frl_top,period_ns,0.9434
+frl_top,power_mw,258.475
+frl_top,setup_slack_ns,-0.055379
+frl_top,synth_cells,13834
+frl_top,timed_endpoints,23680
+frl_top,wire_length_um,208360

@@ -11,28 +11,105 @@ hierarchically in ASAP7 for 1.06 GHz at the slow corner: four placements of
 the bank partition (frl_bank), the ACK partition (frl_ack) and the top
 (frl_top).
 
-![frl_top after placement](runs/frl_top_place.png)
+![frl_top after routing](runs/frl_top_route.png)
 
-The design is not signed off. It is at trial placement: every level is
-placed at 943.4 ps; clock trees, routing, GDS and the whole sign-off run are
-still to come (signoff/pending lists every open check).
+The design is not signed off. Every level has been taken once through the
+whole flow to GDS and through the whole sign-off run in both modes (func and
+shift) at the slow, typical and fast corners; what failed is listed in
+signoff/pending with its figure. This first pass is dirty: the bank closes
+timing at every corner, while the ACK partition and the top miss setup and
+hold, and the ACK partition's routing was stopped after one pass of the
+router (see Known misses).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core | 943.4 ps | placed WNS +0.1 ps (bank), +7.5 ps (ACK), +85 ps (top), ideal clocks | Trial placement record, dc03899 |
-| Descriptors per 1,000 cycles | at least 1000 | 1000 | bench workload, f679fae |
-| Descriptor-to-verdict latency | at most 16 cycles | 14 | bench workload, f679fae |
-| ACK lane interval | at most 8 cycles | 8.0 (one lane) | bench workload, f679fae |
-| Mutants caught (bank, ACK, top) | 26 of 30 and 14 of 20 | 26 and 16, 30 and 17, 28 and 17 | Bench and mutants record, f679fae |
-| Bank utilisation at floorplan | 54% | 54.0% | Trial placement record |
-| ACK utilisation at floorplan | 52% | 52.0% | Trial placement record |
-| Top channels | at most 12 um | 10.58 um | Trial placement record |
-| Cells (bank, ACK, top at synthesis) | plan 22,000, 19,000, 11,000 | 14,194, 23,314, 13,847 | Trial synthesis record, dc03899 |
-| SLVT share | at most 32% | 8.4% bank, 4.0% ACK, 2.4% top at the first synthesis | Trial synthesis record |
-| Setup and hold at SS and FF, routed | no violation | not run yet | |
-| Static IR drop | 3% in all, 0.5% partition, 2.5% top | not run yet | |
+| clk_core at 943.4 ps, setup at SS | no violation | bank +5.8 ps; ACK -68.5 ps; top -55.4 ps | whole sign-off runs, bcf6c36 (bank), e9eaf3a (ACK, top) |
+| Hold at FF | no violation | bank +6.6 ps; ACK -47.7 ps; top -27.4 ps | same runs |
+| Flat timing, both levels, extracted parasitics | no violation | setup -141.7 ps (SS func), hold -153.0 ps (SS func) | scripts/flat_timing.py on the e9eaf3a build |
+| Descriptors per 1,000 cycles | at least 1000 | 1000 | bench workload, whole runs |
+| Descriptor-to-verdict latency | at most 16 cycles | 14 (bench), 14 for all 500 descriptors (scripts/latency.py) | whole runs; latency check at 2e1b309 |
+| ACK lane interval | at most 8 cycles | 8.0 (one lane) | bench workload, whole runs |
+| Coverage, lines and branches | at least 90% | 100% and 100% at every level | whole runs |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | bank 26 and 16, ACK 30 and 17, top 28 and 18 | whole runs |
+| Scan flush, every chain of the routed netlists | all pass | 4 bank, 4 ACK and 22 top chains pass; the crossed-chain case fails | scripts/scan_flush.py on the e9eaf3a build |
+| No control output unknown after reset | none | none of 14 | scripts/reset_x_sim.py, 32bb7df |
+| Bank and ACK utilisation | 54% and 52% at the floorplan | 54.0% and 52.0% at the floorplan; 56.0% and 63.6% routed | scripts/check_targets.py |
+| Top channels | at most 12 um | 10.58 um (all four) | scripts/check_targets.py |
+| SLVT share | at most 32% of cells | 5.8% (6,978 of 119,642 cells, banks counted four times) | scripts/check_targets.py |
+| Static IR drop | 0.5% a partition, 2.5% top, 3% in all | bank 2.21%, ACK 0.24%, top 0.68%; bank plus top 2.66% on VDD and VSS | whole runs |
+| DRC and LVS | clean | open at every level (see Known misses) | whole runs |
+| Die and partitions | | die 382.86 x 202.5 um; bank 54.216 x 170.37 um; ACK 102.276 x 170.37 um | whole runs |
+
+## Known misses
+
+The first whole pass leaves these open. Each is a row of signoff/pending
+with its figure, and runs/first_pass.rst gives the causes found so far.
+
+- The GDS that the flow streams from the routed DEF lacks shapes of the
+  database at every level (15,148 in a bank), so drc and lvs fail there; the
+  cause is not traced yet.
+- The ACK partition's clock gates are clocked about 150 ps before the
+  registers that they feed, which costs setup on their enables (-68.5 ps) and
+  needed 11,400 hold buffers, which in turn left the partition too crowded to
+  route: its detailed route was stopped after one pass with 15,867
+  violations.
+- The top is balanced against partition views taken after global route, and
+  flat timing of the routed levels misses by -141.7 ps (setup) and -153.0 ps
+  (hold).
+- The bank's own IR drop is 2.2% at its memories, over its 0.5%.
+- Scan enable trees and unbuffered ports break the slew and port-buffer
+  rules in the partitions.
+
+## RTL freeze
+
+The RTL is frozen at commit 32bb7df, the last commit that changed rtl/ (it
+qualifies ack_last by ack_valid, after the four-state reset simulation found
+ack_last unknown after reset). From here on an RTL change needs a reason from
+a report, a review finding or a failing test, named in its commit message.
+
+## Flow
+
+Each stage is one OpenROAD script in flow/ and saves its database under
+build/NAME/; scripts/stage.py reruns a stage only when the content of its
+inputs (scripts, constraints, the previous database) has changed, so a run
+restarts from the stage whose inputs changed. The stages are `make
+synth-NAME`, `floorplan-NAME`, `place-NAME`, `cts-NAME`, `grt-NAME`,
+`route-NAME` and `final-NAME` for NAME in frl_bank, frl_ack and frl_top, and
+`abstract-frl_bank` and `abstract-frl_ack` for the partition views.
+
+| Stage | Database | What it does |
+|---|---|---|
+| synth | synth.v | Yosys with read_slang, ABC at the slow corner |
+| floorplan | 1_*.odb | die, memories or partitions, pins, taps, supply grid |
+| place | 2_place.odb | global placement, scan swap and stitching, spares, repair, legalisation |
+| cts | 3_cts.odb | clock trees at SS and FF together, memory clocks put back on the tree, constraints read again with propagated clocks, setup and hold repair |
+| grt | 4_grt.odb | global route (M2 to M6 in the partitions, M2 to M7 at the top), repair on global-route parasitics, antenna diodes |
+| route | 5_route.odb | detailed route, antenna repair |
+| final | 6_final.* | fill, netlist, SPEF (the kit's extraction rules), SDC of both modes, DEF, GDS (KLayout), layout picture |
+| abstract | NAME.lef, NAME.{ss,tt,ff}.lib | the partition's LEF and a Liberty view a corner, each corner in a session of its own, from the partition after global route |
+
+The hand-off views of a level are build/NAME/6_final.gds, 6_final.v,
+NAME.spef, 6_final.func.sdc and 6_final.shift.sdc, and for a partition
+NAME.lef and NAME.{ss,tt,ff}.lib.
+
+`make -k signoff` rebuilds every level from a clean checkout to GDS, runs
+`signoff run` whole on frl_bank, frl_ack and frl_top (each run's printed
+lines are kept in build/signoff/NAME.txt), and then the project's own checks
+(`make checks`), each of which is also run on a bad input on which it must
+fail:
+
+| Check | Script | Bad input |
+|---|---|---|
+| scan flush through every chain of the routed netlists | scripts/scan_flush.py | tests/cases/scan_broken_chain |
+| four-state reset simulation in Icarus: no control output unknown after reset | scripts/reset_x_sim.py | tests/cases/reset_x_unreset_flag |
+| flat timing of the top with every partition copy, extracted parasitics, both modes, SS and FF | scripts/flat_timing.py | tests/cases/flat_timing_short_period |
+| utilisation of each partition, top channel widths, SLVT share, IR split | scripts/check_targets.py | tests/cases/targets_over_limits |
+
+The 16-cycle descriptor-to-verdict latency is held by sign-off's bench
+figure bench_verdict_latency_cycles, so the project has no script of its own
+for it.
 
 ## Layout of the repository
 
@@ -59,11 +136,12 @@ and Python 3, with the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
     make test
 
-It lints the RTL, runs `signoff run --only lock,design,bench,mutants` at every
-level (the top's bench, which also serves the partitions; mutants are drawn
-from each level's own RTL), takes frl_bank through
-global placement, runs `signoff run --early` at every level and holds the
-placed bank to the floorplan and scan targets with `scripts/check_floorplan.py`.
-`.ci/run` calls it on a clean checkout. The stages are `make synth-NAME`,
-`make floorplan-NAME` and `make place-NAME` for NAME in frl_bank, frl_ack and
-frl_top.
+It lints the RTL, runs `signoff run --only lock,design,bench,mutants,coverage`
+at every level (the top's bench, which also serves the partitions; mutants
+are drawn from each level's own RTL), takes frl_bank through global
+placement, runs `signoff run --early` at every level, holds the placed bank
+to the floorplan and scan targets with `scripts/check_floorplan.py`, and runs
+the four-state reset simulation, the latency check and the target check's
+bad case. `.ci/run` calls it on a clean checkout. `make -k signoff` is the
+full build and sign-off (see Flow); it takes about three hours on 15 cores
+and runs outside CI.
