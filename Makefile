@@ -64,13 +64,16 @@ $(foreach level,$(LEVELS),synth-timing-$(level)): synth-timing-%: synth-%
 # Floorplan
 # The physical scripts share flow/platform.tcl and flow/scan.tcl. The top's
 # floorplan also reads the partitions' abstracts.
-PHYSICAL_INPUTS := flow/platform.tcl flow/scan.tcl
+PHYSICAL_INPUTS := flow/platform.tcl flow/scan.tcl flow/clock_gates.tcl
+# The top's own grid and clock tree, read by the top's stages alone
+TOP_INPUTS := flow/top_pdn.tcl flow/top_clock.tcl
+level_inputs = $(if $(filter frl_top,$(1)),$(TOP_INPUTS))
 CONSTRAINTS = constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/frl_common.sdc constraints/frl_async.sdc
 ABSTRACTS := $(foreach partition,frl_bank frl_ack,build/$(partition)/$(partition).lef build/$(partition)/$(partition).ss.lib)
 
 # physical_stage LEVEL, STAGE, INPUT, OUTPUTS, MORE INPUTS
 physical_stage = $(STAGE) --stamp build/$(1)/$(2).stamp --log build/$(1)/$(2).log \
-  --inputs $(3) flow/$(2).tcl $(PHYSICAL_INPUTS) $(5) --outputs $(4) \
+  --inputs $(3) flow/$(2).tcl $(PHYSICAL_INPUTS) $(call level_inputs,$(1)) $(5) --outputs $(4) \
   -- $(call stage_env,$(1)) $(OPENROAD) flow/$(2).tcl
 
 floorplan-frl_bank floorplan-frl_ack: floorplan-%: synth-%
@@ -91,7 +94,7 @@ $(foreach level,$(LEVELS),place-$(level)): place-%: floorplan-%
 # From the clock tree on, each session holds the slow and the fast corner,
 # so that repair sees hold at FF.
 late_stage = $(STAGE) --stamp build/$(1)/$(2).stamp --log build/$(1)/$(2).log \
-  --inputs $(3) flow/$(2).tcl $(PHYSICAL_INPUTS) $(call CONSTRAINTS,$(1)) $(5) --outputs $(4) \
+  --inputs $(3) flow/$(2).tcl $(PHYSICAL_INPUTS) $(call level_inputs,$(1)) $(call CONSTRAINTS,$(1)) $(5) --outputs $(4) \
   -- $(call stage_env,$(1)) CORNERS="ss ff" $(OPENROAD) flow/$(2).tcl
 
 $(foreach level,$(LEVELS),cts-$(level)): cts-%: place-%
@@ -109,7 +112,7 @@ $(foreach level,$(LEVELS),grt-$(level)): grt-%: cts-%
 ROUTE_THREADS := 7
 $(foreach level,$(LEVELS),route-$(level)): route-%: grt-%
 	@$(STAGE) --stamp build/$*/route.stamp --log build/$*/route.log \
-	  --inputs build/$*/4_grt.odb flow/route.tcl $(PHYSICAL_INPUTS) --outputs build/$*/5_route.odb \
+	  --inputs build/$*/4_grt.odb flow/route.tcl $(PHYSICAL_INPUTS) $(call level_inputs,$*) --outputs build/$*/5_route.odb \
 	  -- $(call stage_env,$*) $(if $(filter frl_ack,$*),DROUTE_END_ITER=0) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl
 
 # Final database and hand-off views: netlist, SPEF, SDC of both modes and
@@ -121,10 +124,10 @@ final-frl_top: $(foreach partition,frl_bank frl_ack,final-$(partition))
 $(foreach level,$(LEVELS),final-$(level)): final-%: route-%
 	@$(call physical_stage,$*,final,build/$*/5_route.odb,$(call FINAL_OUTPUTS,$*),$(call CONSTRAINTS,$*) flow/layout_image.py $(if $(filter frl_top,$*),$(ABSTRACTS) $(PARTITION_GDS)))
 
-# Partition views for the top: LEF, and Liberty of the partition after
-# global route, one session a corner
-abstract-frl_bank abstract-frl_ack: abstract-%: grt-%
-	@$(call physical_stage,$*,abstract,build/$*/4_grt.odb,$(foreach file,lef ss.lib tt.lib ff.lib,build/$*/$*.$(file)),$(call CONSTRAINTS,$*))
+# Partition views for the top: LEF, and Liberty of the routed partition
+# with its extracted parasitics, one session a corner
+abstract-frl_bank abstract-frl_ack: abstract-%: final-%
+	@$(call physical_stage,$*,abstract,build/$*/6_final.odb,$(foreach file,lef ss.lib tt.lib ff.lib,build/$*/$*.$(file)),$(call CONSTRAINTS,$*) build/$*/$*.spef)
 
 # Sign-off
 # Each run writes to a folder of its own, so that the whole sign-off run of a
@@ -208,3 +211,7 @@ check-targets-case:
 	if $(PYTHON) scripts/check_targets.py --build tests/cases/targets_over_limits > build/checks/targets_case.txt 2>&1; then \
 	  echo "the target check passed a layout over its limits"; exit 1; fi
 	$(call expect_misses,build/checks/targets_case.txt,tests/cases/targets_over_limits/expected.txt)
+
+# Hand-off views
+include handoff.mk
+include eco/eco.mk

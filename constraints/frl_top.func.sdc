@@ -43,6 +43,18 @@ set_input_delay {*}$core_clock -min 0 $core_scan_in
 set_output_delay {*}$core_clock -max $scan_budget $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out
 
+# Scan chains are left out of this mode
+# scan_en is held at 0 by case analysis here, so no scan flop selects its
+# SI pin and the chains carry no data. The partitions' timing views keep
+# their arcs into scan_in all the same, which made the chains from the west
+# edge the worst paths of the mode. Their setup is timed in shift mode, and
+# the testbench checks that scan_en stays low in every functional run. The
+# hold checks stay, so that every scan pin keeps a check in this mode.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+set_false_path -setup -through [get_pins u_*/scan_in*]
+set_false_path -setup -through [get_pins u_*/scan_out*]
+
 # clk_ring: ring
 set_input_delay {*}$ring_clock -max $ring_budget [get_ports {ring_in_valid ring_in_data*}]
 set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in_valid ring_in_data*}]

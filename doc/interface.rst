@@ -15,10 +15,8 @@ Port       Dir   Description
 clk_core   in    Core clock, 943.4 ps (1.06 GHz). Every data port but the
                  ring is synchronous to its rising edge.
 clk_ring   in    Ring clock, 8 ns (125 MHz), asynchronous to clk_core.
-rst_core_n in    Core reset, active low, asynchronous assertion allowed. Each
-                 level synchronises it with two clk_core flops.
-rst_ring_n in    Ring reset, active low. Each level synchronises it with two
-                 clk_ring flops.
+rst_core_n in    Core reset, active low, asynchronous assertion allowed.
+rst_ring_n in    Ring reset, active low.
 scan_en    in    Scan shift enable. Held at 0 in functional operation.
 scan_in    in    One bit for each scan chain.
 scan_out   out   One bit for each scan chain.
@@ -28,6 +26,14 @@ Every reset acts synchronously inside the logic. Both clocks must run while
 either reset is asserted, and a reset must be held for at least four cycles
 of the slower clock (32 ns), since each ring node takes the core reset into
 clk_ring as well.
+
+The top does not synchronise the resets for its partitions. It passes
+rst_core_n and rst_ring_n unsynchronised to the reset pins of every bank and
+of the ACK partition, and each partition synchronises them itself: two
+clk_core flops for the core reset and two clk_ring flops for the ring reset.
+The top's logic has a pair of the same synchronisers. Because each
+synchroniser resolves the rising pin on its own, the levels can leave a reset
+up to one cycle of that clock apart.
 
 Scan chains never mix clock domains or levels. Chain 0 of each level is its
 clk_ring chain and the others are clk_core chains. The chains invert, since
@@ -203,6 +209,23 @@ sum (0x0000 when the sum is 0xFFFF). This equals the received checksum
 updated for every changed word, once the sum of the payload that never
 reaches the block has been recovered from the received checksum and removed,
 so the lane needs only the new words.
+
+Both beats of a frame share ack_data, and where the fixed fields of the two
+beats carry the same value in a bit, the ACK partition ties that bit off.
+These 33 bits of ack_data hold the same value in every beat:
+
+======================= ===== ==============================================
+Bits                    Value Fields (first beat, second beat)
+======================= ===== ==============================================
+113, 115                0     IPv4 header length 5, TCP data offset byte
+                              0x50
+117, 119                0     IPv4 version 4, TCP data offset 5
+118                     1     IPv4 version 4, TCP data offset 5
+160 to 165, 167 to 175  0     Flags and fragment offset 0x4000, urgent
+                              pointer 0
+176 to 181, 183         0     Time to live 64, byte 54 (0)
+184, 187 to 191         0     Protocol 6, byte 55 (0)
+======================= ===== ==============================================
 
 Bank partition ports (frl_bank)
 -------------------------------

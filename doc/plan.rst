@@ -409,9 +409,24 @@ supply pins are the M6 straps. The top carries power on M8 and M9 straps of
 1.6 um at 6.4 um pitch and drops via stacks through M7 onto the partitions'
 M6 pins. M7 carries signals only.
 
-The 3% static drop is shared: 0.5% inside a partition and 2.5% at the top,
-since the drops add. The worst load is a bank's token macro column, four
-macros at the specification's estimate of 4 mW, 16 mW in 8.4 x 134 um. Its
-share of one bump is 9.5 mA a rail, which gives an estimate of 3.8 mV (0.6%)
-on M8 by hand. The analysis itself runs with the routed layout; every IR
-figure rests on the macros' estimated power and is an estimate.
+A cell inside a partition sees the top's drop and its own partition's added
+together, so the 3% static drop of each rail is split between the levels:
+
+========= ===== ==========================================================
+Level     Share Path
+========= ===== ==========================================================
+top       2.0%  Bumps through M9 and M8, and the via stacks through M7,
+                to the partitions' M6 supply pins and the top's own cells
+partition 1.0%  M6 supply pins through M5 to the memories, and on through
+                the M2 and M1 rails to the cells
+========= ===== ==========================================================
+
+The worst load for the top is a bank's token macro column: four macros at
+the specification's estimate of 4 mW, 16 mW in 8.4 x 134 um. Its share of
+one bump is 9.5 mA a rail, which gives an estimate of 3.8 mV (0.6%) on M8 by
+hand and leaves 1.4% of the top's share for M9 and the via stacks, which the
+hand estimate does not count. Inside a partition most of the drop is at the
+memories, whose M4 supply pins draw their current only through vias from
+the M5 straps above them, and the partition gets the rest of the 3%. The
+analysis itself runs with the routed layout. Every IR figure rests on the
+macros' estimated power and is an estimate.

@@ -1,20 +1,27 @@
 # Abstract of a partition for the top: LEF and a timing view a corner
 #
-# The views come from the partition after global route, with its clock tree
-# and repair done and parasitics estimated from the global routes, so that
-# the top's floorplan, placement and clock tree need not wait for the
-# partition's detailed route (over an hour for the ACK partition). The top's
-# GDS still takes the routed partition's.
+# The views come from the routed and filled partition with its extracted
+# parasitics, so that the top's tree is balanced against the partition's
+# real insertion delay. Views taken after global route gave about 40 ps more
+# latency than the routed partition, and flat timing then missed hold by
+# 153 ps.
 
 source [file join [file dirname [info script]] platform.tcl]
 
-open_stage 4_grt
+open_stage 6_final
 if {$design ni $partitions} {
   error "$design is not a partition"
 }
+# write_timing_model counts the inputs' driving cell into every arc (25 ps
+# on the clock ports), which the top then counts again. The constraints are
+# therefore read with their set_driving_cell left out, and the view is
+# written with ideal drive.
+rename set_driving_cell set_driving_cell_of_constraints
+proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
+set_drive 0 [all_inputs]
 
 # The reset pins feed only synchronisers, which the constraints bound by a
 # path delay alone, so the view would have no check on them and the top
@@ -23,12 +30,7 @@ set_propagated_clock [all_clocks]
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 
-# write_timing_model would count the inputs' driving cell into every arc,
-# which the top then counts again, so the view is written with ideal drive
-set_drive 0 [all_inputs]
-set top_layer M6
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-estimate_parasitics -global_routing
+read_spef $build/$design.spef
 
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef

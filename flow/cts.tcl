@@ -30,8 +30,12 @@ puts "cts: [expr {[llength $memory_clocks] / 2}] memory clock pins held off the 
 # The kit's clock wire estimate is 51 ohm/um, while the tree runs on M5 at
 # 19. LVT buffers match the flops' flavour.
 set_wire_rc -clock -layer M5
-set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -dont_use_dummy_load -sink_clustering_enable -repair_clock_nets -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L
+if {$design eq "frl_top"} {
+  source [file join $flow_dir top_clock.tcl]
+} else {
+  set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  clock_tree_synthesis -dont_use_dummy_load -sink_clustering_enable -repair_clock_nets -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L
+}
 
 # Memory clock pins back onto the tree. A memory wants its clock a little
 # before the registers that launch its inputs, since its inputs need 50 ps of

@@ -32,6 +32,10 @@ if {$failed} {
 
 save_stage 6_final
 
+# The DEF, from which the GDS is streamed, is written before extraction,
+# which drops the router's patch wires from the database
+write_def $build/6_final.def
+
 # Netlist without the cells that have no logic
 set physical {}
 foreach inst [$block getInsts] {
@@ -74,7 +78,6 @@ report_design_area
 # routed DEF. The memories have no layout in the kit, so their cells stay
 # empty. The layout reader finds its LEFs relative to the DEF, so the
 # technology file is written beside it.
-write_def $build/6_final.def
 set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 set gds {}
 foreach lib [[ord::get_db] getLibs] {

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] platform.tcl]
 source [file join $flow_dir scan.tcl]
+source [file join $flow_dir clock_gates.tcl]
 
 open_stage 1_5_pdn
 set block [ord::get_db_block]
@@ -15,9 +16,13 @@ set_max_fanout 24 [current_design]
 read_constraints func
 check_constraints {/SI$}
 
-# Target density: the cells' share of the free area with room for repair
-# buffers and the clock tree, and at least 0.6 so that the top's few cells
-# gather where they connect rather than spread over the whole strip
+# Target density: in a partition, the cells' share of the free area with
+# room for the repair buffers and the clock tree (0.08), so that the logic
+# spreads over the whole partition; 0.15 above the share gave the ACK
+# partition 0.67 for 52% of cells, and the placer packed them into the west
+# two thirds and left the corner south of the header memories empty. At the
+# top, 0.15 above the share and at least 0.6, so that the top's few cells
+# gather where they connect rather than spread over the whole strip.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -30,7 +35,11 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
 }
-set density [expr {min(0.85, max(0.6, $cell_area / $row_area + 0.15))}]
+if {$design in $partitions} {
+  set density [expr {min(0.85, $cell_area / $row_area + 0.08)}]
+} else {
+  set density [expr {min(0.85, max(0.6, $cell_area / $row_area + 0.15))}]
+}
 puts [format "place: cells %.1f um2 in %.1f um2 of rows, target density %.2f" $cell_area $row_area $density]
 
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
@@ -105,6 +114,14 @@ if {$design eq "frl_bank"} {
   puts "place: $count spare cells beside [$tarpit getName]"
 }
 
+# Clock gates with registers spread over a partition are split by place.
+# At the top the tree builder takes every gate as a sink of the partitions'
+# tree, and 188 gates there spread that tree's arrivals over 480 ps, so the
+# top keeps one gate an enable.
+if {$design in $partitions} {
+  clone_clock_gates 48 32
+}
+
 # The stitched chains end on scan_out, which the constraints must cover
 check_constraints
 global_connect
@@ -114,9 +131,25 @@ save_stage 2_1_global_place
 # leaves constant nets alone, so it would stay one net to every scan flop.
 # It is repaired with the case analysis lifted, which buffers it like any
 # other high-fanout net, and the case analysis is set again after.
+# Every input and output port gets a buffer of its own at the pin, so that
+# the port meets one known load and the logic behind it one known driver;
+# the clocks are left to the tree builder. Repair keeps 20% below the slew
+# limit, since the scan enable trees, repaired at the limit, ended 8 ps over
+# it once routed.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+# Timing repair would take the port buffers out again, so the nets between
+# the ports and their buffers are kept as they are
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni {clk_core clk_ring} && [$bterm getSigType] eq "SIGNAL" && [$bterm getNet] ne "NULL"} {
+    [$bterm getNet] setDoNotTouch 1
+    incr port_nets
+  }
+}
+puts "place: $port_nets port nets kept"
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 save_stage 2_2_repair_design

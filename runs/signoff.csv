@@ -24,19 +24,19 @@ frl_bank,bench_desc_per_kcycle,1000
 frl_bank,bench_verdict_latency_cycles,14
 frl_bank,bench_workload_end_ns,33091.9
 frl_bank,bench_workload_start_ns,14212.9
-frl_bank,cell_area_um2,2269.89
+frl_bank,cell_area_um2,2320.17
 frl_bank,core_area_um2,8756.34
 frl_bank,die_area_um2,9236.78
 frl_bank,excepted_endpoints,352
 frl_bank,exceptions,8
-frl_bank,hold_slack_ns,0.006571
+frl_bank,hold_slack_ns,0.006219
 frl_bank,max_delays_ns,18.9434
 frl_bank,period_ns,0.9434
-frl_bank,power_mw,63.3365
-frl_bank,setup_slack_ns,0.005776
+frl_bank,power_mw,63.3975
+frl_bank,setup_slack_ns,0.003716
 frl_bank,synth_cells,14188
 frl_bank,timed_endpoints,12744
-frl_bank,wire_length_um,118826
+frl_bank,wire_length_um,128446
 frl_top,bench_ack_lane_interval_cycles,8
 frl_top,bench_cycles,44355
 frl_top,bench_desc_per_kcycle,1000

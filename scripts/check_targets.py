@@ -20,6 +20,8 @@ LEVELS = ("frl_bank", "frl_ack", "frl_top")
 COPIES = {"frl_bank": 4, "frl_ack": 1, "frl_top": 1}
 MAX_SLVT = 0.32
 MAX_IR_DROP = 3.0
+# Shares of the static drop on each rail
+IR_SHARE = {"frl_bank": 1.0, "frl_ack": 1.0, "frl_top": 2.0}
 RAILS = ("VDD", "VSS")
 
 
@@ -162,11 +164,17 @@ def main():
             misses.check(total and share <= MAX_SLVT, f"SLVT share {100 * share:.1f}% is over {100 * MAX_SLVT:.0f}%")
         drops = {name: ir_drops(name, signoff, misses) for name in LEVELS}
         for rail in RAILS:
+            for name in LEVELS:
+                if rail in drops[name]:
+                    misses.check(drops[name][rail] <= IR_SHARE[name],
+                                 f"{name}: IR drop on {rail} is {drops[name][rail]:.3f}%, over its share of "
+                                 f"{IR_SHARE[name]:.1f}%")
             partition = max(PARTITIONS, key=lambda name: drops[name].get(rail, float("inf")))
             if all(rail in drops[name] for name in LEVELS):
                 total = drops[partition][rail] + drops["frl_top"][rail]
-                print(f"IR drop on {rail}: {drops[partition][rail]:.3f}% ({partition}) + {drops['frl_top'][rail]:.3f}% (top) "
-                      f"= {total:.3f}% (at most {MAX_IR_DROP:.0f}%)")
+                print(f"IR drop on {rail}: {drops[partition][rail]:.3f}% ({partition}, share "
+                      f"{IR_SHARE[partition]:.1f}%) + {drops['frl_top'][rail]:.3f}% (top, share "
+                      f"{IR_SHARE['frl_top']:.1f}%) = {total:.3f}% (at most {MAX_IR_DROP:.0f}%)")
                 misses.check(total <= MAX_IR_DROP, f"IR drop on {rail} is {total:.3f}%, over {MAX_IR_DROP:.0f}%")
 
     for item in misses.items:

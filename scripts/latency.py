@@ -1,119 +1,47 @@
 #!/usr/bin/env python3
-"""Descriptor-to-verdict latency of frl_top in Icarus, against the specification's limit of 16 cycles."""
+"""Descriptor-to-verdict latency of frl_top in Icarus over pass, drop and tarpit traffic, against the 16-cycle limit."""
 
 import argparse
-import os
 import re
-import shutil
-import subprocess
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+import icarus
+from icarus import ROOT, CheckError
+
 BENCH = "tb/frl_latency_tb.sv"
 BENCH_TOP = "frl_latency_tb"
-CELL_MODEL = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 LATENCY_LIMIT = 16
 COMPILE_SECONDS = 120
 RUN_SECONDS = 120
-
-# Icarus widens the sensitivity of an always_* process that reads a constant
-# part select, and skips the kit models' ifnone paths. Neither changes the
-# logic, so these are the only compiler lines that we let through.
-COMPILE_NOTES = [
-    re.compile(r"^\S+:\d+: sorry: constant selects in always_\* processes are not fully supported "
-               r"\(the process will be sensitive to all bits in '.*'\)\.$"),
-    re.compile(r"^\S+asap7sc7p5t_SEQ_\S+\.v:\d+: sorry: ifnone with an edge-sensitive path is not supported\.$"),
-]
 
 RUN_LINES = [
     re.compile(r"^LATENCY descriptors per bank (?P<bank0>\d+) (?P<bank1>\d+) (?P<bank2>\d+) (?P<bank3>\d+)$"),
     re.compile(r"^LATENCY descriptors sent (?P<sent>\d+) of (?P<planned>\d+), (?P<back_to_back>\d+) back-to-back$"),
     re.compile(r"^LATENCY verdicts received (?P<received>\d+)$"),
+    re.compile(r"^LATENCY verdicts pass (?P<passed>\d+) drop (?P<dropped>\d+) tarpit (?P<tarpitted>\d+), "
+               r"at least (?P<least_each>\d+) each$"),
+    re.compile(r"^LATENCY ACK requests (?P<ack_requests>\d+), headers sent (?P<headers>\d+), "
+               r"ACK frames (?P<ack_frames>\d+)$"),
     re.compile(r"^LATENCY minimum (?P<least>-?\d+) cycles$"),
+    re.compile(r"^LATENCY maximum by verdict pass (?P<most_pass>-?\d+) drop (?P<most_drop>-?\d+) "
+               r"tarpit (?P<most_tarpit>-?\d+)$"),
     re.compile(r"^LATENCY maximum (?P<most>-?\d+) cycles, limit (?P<limit>\d+)$"),
     re.compile(r"^LATENCY (?P<error>error at cycle \d+: .*)$"),
     re.compile(r"^LATENCY (?P<verdict>PASS|FAIL)$"),
-    re.compile(r"^\S+:\d+: \$finish called at \d+ \(1ps\)$"),
 ]
 
-SUMMARY_FIELDS = ["bank0", "bank1", "bank2", "bank3", "sent", "planned", "back_to_back", "received", "least", "most",
-                  "limit", "verdict"]
-
-
-class CheckError(Exception):
-    pass
-
-
-def run_logged(command, log, seconds):
-    with open(log, "w") as output:
-        output.write(" ".join(str(part) for part in command) + "\n")
-        output.flush()
-        try:
-            result = subprocess.run(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT, timeout=seconds)
-        except subprocess.TimeoutExpired:
-            raise CheckError(f"{command[0]} timed out after {seconds} s, see {log}")
-    if result.returncode != 0:
-        raise CheckError(f"{command[0]} exited with {result.returncode}, see {log}")
-    return log.read_text().splitlines()[1:]
-
-
-def sources(work, patch):
-    for tool in ("iverilog", "vvp"):
-        if shutil.which(tool) is None:
-            raise CheckError(f"{tool} is not on PATH")
-    cell_model = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / CELL_MODEL
-    for needed in (ROOT / BENCH, cell_model):
-        if not needed.is_file():
-            raise CheckError(f"missing {needed}")
-
-    rtl = sorted((ROOT / "rtl").glob("*.sv"))
-    macros = sorted((ROOT / "macros").glob("*.v"))
-    if not rtl or not macros:
-        raise CheckError("no RTL or no macro models found")
-    if patch is None:
-        return [ROOT / BENCH] + rtl + macros + [cell_model]
-
-    # A bad case is applied to a copy of the RTL in the work folder
-    copy = work / "copy"
-    if copy.exists():
-        shutil.rmtree(copy)
-    shutil.copytree(ROOT / "rtl", copy / "rtl")
-    result = subprocess.run(["patch", "-p1", "-F0", "--no-backup-if-mismatch", "-d", str(copy), "-i", str(patch)],
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        raise CheckError(f"{patch} does not apply to the RTL:\n{result.stdout}{result.stderr}")
-    return [ROOT / BENCH] + sorted((copy / "rtl").glob("*.sv")) + macros + [cell_model]
+SUMMARY_FIELDS = ["bank0", "bank1", "bank2", "bank3", "sent", "planned", "back_to_back", "received", "passed",
+                  "dropped", "tarpitted", "least_each", "ack_requests", "headers", "ack_frames", "least", "most_pass",
+                  "most_drop", "most_tarpit", "most", "limit", "verdict"]
+VERDICTS = ["passed", "dropped", "tarpitted"]
 
 
 def simulate(work, patch):
-    work.mkdir(parents=True, exist_ok=True)
-    files = sources(work, patch)
-
-    # Compile
-    image = work / "latency.vvp"
-    if image.exists():
-        image.unlink()
-    compile_lines = run_logged(["iverilog", "-g2012", "-s", BENCH_TOP, "-o", str(image)] + [str(f) for f in files],
-                               work / "compile.log", COMPILE_SECONDS)
-    notes = 0
-    for line in compile_lines:
-        if not any(pattern.match(line) for pattern in COMPILE_NOTES):
-            raise CheckError(f"unexpected compiler line: {line}")
-        notes += 1
-    if not image.is_file():
-        raise CheckError("iverilog wrote no image")
-    print(f"note: {notes} Icarus 'sorry' lines on constant selects and ifnone paths, see {work / 'compile.log'}")
-
-    # Run
-    run_lines = run_logged(["vvp", "-n", str(image)], work / "run.log", RUN_SECONDS)
+    run_lines = icarus.simulate(work, patch, [BENCH], BENCH_TOP, "latency.vvp", COMPILE_SECONDS, RUN_SECONDS)
     summary = {}
     errors = []
-    for line in run_lines:
-        match = next((m for m in (pattern.match(line) for pattern in RUN_LINES) if m), None)
-        if match is None:
-            raise CheckError(f"unexpected simulation line: {line}")
-        fields = match.groupdict()
+    for line, fields in icarus.parse(run_lines, RUN_LINES):
         if "error" in fields:
             errors.append(fields["error"])
         else:
@@ -136,10 +64,17 @@ def simulate(work, patch):
 
 
 def complete(summary):
-    """Every descriptor was sent and answered, with no error from the bench."""
+    """Every descriptor was sent and answered, pass, drop and tarpit each often enough, with no error from the bench."""
     banks = [summary[f"bank{bank}"] for bank in range(4)]
-    return (not summary["errors"] and summary["planned"] > 0 and summary["sent"] == summary["planned"]
-            and summary["received"] == summary["sent"] and min(banks) > 0 and 0 <= summary["least"] <= summary["most"])
+    counts = [summary[name] for name in VERDICTS]
+    answered = (not summary["errors"] and summary["planned"] > 0 and summary["sent"] == summary["planned"]
+                and summary["received"] == summary["sent"] and min(banks) > 0
+                and 0 <= summary["least"] <= summary["most"])
+    mixed = (summary["least_each"] > 0 and min(counts) >= summary["least_each"]
+             and sum(counts) == summary["received"]
+             and max(summary["most_pass"], summary["most_drop"], summary["most_tarpit"]) == summary["most"])
+    acknowledged = summary["headers"] == summary["ack_requests"] and summary["ack_frames"] == summary["ack_requests"]
+    return answered and mixed and acknowledged
 
 
 def main():
@@ -155,7 +90,8 @@ def main():
             passed = complete(summary) and summary["most"] <= LATENCY_LIMIT
             if passed != (summary["verdict"] == "PASS"):
                 raise CheckError("the simulation's verdict disagrees with its own figures")
-            figures = (f"{summary['sent']} descriptors, latency {summary['least']} to {summary['most']} cycles "
+            figures = (f"{summary['sent']} descriptors ({summary['passed']} pass, {summary['dropped']} drop, "
+                       f"{summary['tarpitted']} tarpit), latency {summary['least']} to {summary['most']} cycles "
                        f"(limit {LATENCY_LIMIT})")
             print(f"LATENCY CHECK {'PASS' if passed else 'FAIL'}: {figures}")
             return 0 if passed else 1

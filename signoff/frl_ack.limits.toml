@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 38000
 
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M6"
@@ -31,3 +31,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline frozen at RTL freeze (17,424.8 um2 from the starting utilisation)
+[[goal]]
+figure = "die_area_um2"
+max = 17425

@@ -84,6 +84,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the physical stages swap every flop but the synchronisers for a scan flop and stitch the chains after placement"
 
+# Fixed fields of the ACK frame
+# Where both beats carry the same fixed value in a bit, synthesis ties the
+# output off.
+[[allow]]
+what = "constant_output"
+names = ["ack_data[113]", "ack_data[115]"]
+reason = "IPv4 header length 5 in byte 14 of the first beat, whose bits 3 and 1 are 0 as in the TCP data offset byte 0x50 of the second beat"
+
+[[allow]]
+what = "constant_output"
+names = ["ack_data[117]", "ack_data[118]", "ack_data[119]"]
+reason = "IPv4 version 4 in byte 14 of the first beat, whose bits 7:5 (0, 1, 0) equal those of the TCP data offset 5 in the second beat"
+
+[[allow]]
+what = "constant_output"
+names = ["ack_data[160]", "ack_data[161]", "ack_data[162]", "ack_data[163]", "ack_data[164]", "ack_data[165]", "ack_data[167]", "ack_data[168]", "ack_data[169]", "ack_data[170]", "ack_data[171]", "ack_data[172]", "ack_data[173]", "ack_data[174]", "ack_data[175]"]
+reason = "IPv4 flags and fragment offset 0x4000 (don't fragment) in bytes 20 and 21 of the first beat, which match the urgent pointer 0 of the second beat in every bit but don't fragment"
+
+[[allow]]
+what = "constant_output"
+names = ["ack_data[176]", "ack_data[177]", "ack_data[178]", "ack_data[179]", "ack_data[180]", "ack_data[181]", "ack_data[183]"]
+reason = "IPv4 time to live 64 in byte 22 of the first beat, which matches the zero byte of the second beat in every bit but bit 6"
+
+[[allow]]
+what = "constant_output"
+names = ["ack_data[184]", "ack_data[187]", "ack_data[188]", "ack_data[189]", "ack_data[190]", "ack_data[191]"]
+reason = "IPv4 protocol 6 in byte 23 of the first beat, which matches the zero byte of the second beat in every bit but bits 2 and 1"
+
 # Crossings
 [[crossing]]
 scheme = "reset"

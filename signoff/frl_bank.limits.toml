@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 44000
 
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M6"
@@ -33,3 +33,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline frozen at RTL freeze (9,236.8 um2 from the starting utilisation)
+[[goal]]
+figure = "die_area_um2"
+max = 9237

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 22000
 
 [limits]
-ir_drop_pct = 2.5
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
@@ -87,3 +87,8 @@ max = 16
 [[goal]]
 figure = "bench_ack_lane_interval_cycles"
 max = 8
+
+# Outline frozen at RTL freeze (77,529.2 um2 from the starting utilisation)
+[[goal]]
+figure = "die_area_um2"
+max = 77530

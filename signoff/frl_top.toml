@@ -92,17 +92,32 @@ reason = "the rate limiter and the tarpit act on SYN and RST alone, so FIN, PSH,
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
-reason = "each reset pin goes straight into the two-flop synchronisers of the top and of every partition"
+to = ["u_core_reset_sync.reset_n_first_reg", "u_ring_reset_sync.reset_n_first_reg"]
+reason = "each reset pin goes straight into the top's own two-flop synchroniser"
+
+# The partitions' synchronisers sit inside their views, so the top can only
+# take these on the reason. Each partition's own run checks them as resets.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+to = ["u_bank*.rst_core_n", "u_bank*.rst_ring_n", "u_ack.rst_core_n", "u_ack.rst_ring_n"]
+reason = "the top passes the raw reset pins unsynchronised to every bank and to the ACK partition, and each partition takes them straight into its own two-flop reset synchronisers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_ring_node.request_reg", "*u_ring_node.closed_seen_reg", "*ring_reset*.reset_n_second_reg", "*u_ring_node.acknowledge_reg", "*u_ring_node.core_ready_reg"]
-reason = "the ring node's request, acknowledge, open and closed levels and the synchronised ring reset each cross in a two-flop synchroniser"
+from = ["u_node.request_reg", "u_node.closed_seen_reg", "u_ring_reset_sync.reset_n_second_reg", "u_node.acknowledge_reg", "u_node.core_ready_reg"]
+reason = "the top ring node's request, acknowledge, open and closed levels and the synchronised ring reset each cross in a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_ring_node.request_write_reg", "*u_ring_node.request_address*", "*u_ring_node.request_data*", "*u_ring_node.acknowledge_data*"]
-reason = "held handshake data: the core side takes the request fields only after the request has passed its synchroniser, and the ring side takes the read data only after the acknowledge has"
+from = ["u_node.request_write_reg", "u_node.request_address*", "u_node.request_data*", "u_node.acknowledge_data*"]
+reason = "held handshake data of the top ring node: the core side takes the request fields only after the request has passed its synchroniser, and the ring side takes the read data only after the acknowledge has"
+
+# Tied ACK frame bits
+[[crossing]]
+scheme = "static"
+from = ["u_ack.ack_data[113]", "u_ack.ack_data[115]", "u_ack.ack_data[117]", "u_ack.ack_data[118]", "u_ack.ack_data[119]", "u_ack.ack_data[160]", "u_ack.ack_data[161]", "u_ack.ack_data[162]", "u_ack.ack_data[163]", "u_ack.ack_data[164]", "u_ack.ack_data[165]", "u_ack.ack_data[167]", "u_ack.ack_data[168]", "u_ack.ack_data[169]", "u_ack.ack_data[170]", "u_ack.ack_data[171]", "u_ack.ack_data[172]", "u_ack.ack_data[173]", "u_ack.ack_data[174]", "u_ack.ack_data[175]", "u_ack.ack_data[176]", "u_ack.ack_data[177]", "u_ack.ack_data[178]", "u_ack.ack_data[179]", "u_ack.ack_data[180]", "u_ack.ack_data[181]", "u_ack.ack_data[183]", "u_ack.ack_data[184]", "u_ack.ack_data[187]", "u_ack.ack_data[188]", "u_ack.ack_data[189]", "u_ack.ack_data[190]", "u_ack.ack_data[191]"]
+reason = "the ACK partition ties these ack_data bits to fixed fields of the frame, so they never change and its timing view gives them no clock"
 
 # Coverage exclusions
 [[coverage.exclude]]

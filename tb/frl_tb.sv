@@ -216,6 +216,24 @@ module frl_tb;
     end
   end
 
+  // Scan enable held low
+  // The functional constraints leave the top's scan paths untimed because
+  // scan_en is 0 in that mode, so a run fails if scan_en ever leaves 0.
+  bit scan_en_reported = 0;
+
+  function automatic void check_scan_en();
+    if (scan_en !== 1'b0 && !scan_en_reported) begin
+      scan_en_reported = 1;
+      fail($sformatf("scan_en is %b in a functional run", scan_en));
+    end
+  endfunction
+
+  always @(scan_en)
+    check_scan_en();
+
+  always @(posedge clk_core)
+    check_scan_en();
+
   // ------------------------------------------------------------------
   // Descriptor source, verdict sink and reset monitor, all on the falling
   // edge: DUT outputs are stable there, and what we drive is taken by the

@@ -1,0 +1,119 @@
+Tarpit window ECO
+=================
+
+After the frozen design signed off, the tarpit rule changed. A
+retransmission from a tarpitted peer that the retry limit still allows now
+halves the advertised window instead of setting it to 0: the tarpit unit
+writes the stored window shifted right by one bit, so 1 becomes 0 and 0
+stays 0. The first ACK's window (TARPIT_WINDOW), the release on the retry
+limit, age-out, RST, the SYN restart and the ACK lane's checksum update are
+unchanged. The Crockett-FRL plan states the rule in its section Tarpit
+window ECO.
+
+The frozen RTL, model, bench and documents stay as they are, so make still
+rebuilds the frozen design. The ECO is a set of patches that make applies,
+in this order, to a copy of the checkout's tracked files.
+
+=========== ===============================================================
+Patch       Changes
+=========== ===============================================================
+spec.patch  The plan's retransmission rule and its section Tarpit window
+            ECO, and the window rule of the ACK frame in the interface
+            specification
+rtl.patch   The next-window logic of frl_tarpit_unit
+model.patch A halve_window option of the reference model (off by default,
+            which is the frozen rule), the generator's --halve-window
+            switch, and a model test of the new rule
+bench.patch The bench's expectations under the new rule: the case files
+            written by ``python3 model/generate.py --halve-window``, the
+            halved windows of the directed SYN and retry check (where the
+            frozen bench expects 0), a bank1 flow in the tarpit_slots case
+            that halves 0x002D down to 0, and a directed check in the
+            tarpit_slots run
+=========== ===============================================================
+
+The directed check runs in the tarpit_slots run, because the bench already
+has the twelve runs that sign-off allows. A flow starts with TARPIT_WINDOW
+0xFFFF and RETRY_LIMIT 17 and resends its first segment 18 times. Its ACKs
+carry 0x7FFF, 0x3FFF and so on down to 0x0001, then 0 twice, and the 18th
+resend ends the slot (reason 3, FREE_SLOTS back). A segment with another
+sequence number after the third resend gets the window in hand (0x1FFF).
+The ACK monitor checks every frame byte for byte, IPv4 and TCP checksums
+included.
+
+Running
+-------
+
+The main Makefile takes these targets with ``include eco/eco.mk``.
+
+============= ===========================================================
+Target        Work
+============= ===========================================================
+eco-src       Copies the tracked files of the working tree to
+              build/eco/src and applies the patches there. A patch that
+              needs fuzz or leaves a rejected hunk stops it. The copy is
+              made again on every call.
+eco-cases     Runs the model's tests in the copy and writes the case files
+              with the patched generator, which must give exactly the ones
+              that bench.patch holds
+eco-bench     Runs ``signoff run ... --only lock,design,bench,mutants,coverage``
+              for frl_bank and then frl_top in the copy, on three cores,
+              with reports in build/eco/signoff/LEVEL
+============= ===========================================================
+
+``ECO_PATCHES``, ``ECO_SRC``, ``ECO_LEVELS``, ``ECO_CHECKS`` and
+``ECO_OUT`` can be set on the command line, for example to run the patched
+bench on the frozen RTL:
+
+.. code-block:: sh
+
+   make eco-bench ECO_PATCHES="eco/spec.patch eco/model.patch eco/bench.patch" \
+     ECO_SRC=build/eco/frozen_rtl ECO_CHECKS=lock,design,bench ECO_OUT=build/eco/frozen_rtl_bench
+
+The lock check reads N/A in the copy, because no locked limits lie beside
+it. The copy's limits files are the checkout's, whose own run compares them.
+
+To make a patch again after a change of the frozen files, we apply the
+patches before it to a fresh copy, edit there and take the difference. For
+bench.patch the case files are written by the patched generator with
+``--halve-window``.
+
+Results
+-------
+
+=================================== ========================= =========================
+Check                               frl_bank                  frl_top
+=================================== ========================= =========================
+Patched bench on patched RTL        16 of 16, BENCH PASS in   16 of 16, BENCH PASS in
+                                    all 12 runs               all 12 runs
+Patched bench on frozen RTL         fails, 8 of 12 runs       fails, 8 of 12 runs
+Frozen bench on frozen RTL          16 of 16                  16 of 16
+Coverage, lines and branches        100% (575), 100% (253)    100% (948), 100% (410)
+Mutants, all and control            26 of 30, 16 of 20        28 of 30, 18 of 20
+Simulation time of the 12 runs      15.4 s                    13.3 s
+=================================== ========================= =========================
+
+On the frozen RTL, the tarpit_slots, reset_core, reset_ring, backpressure,
+headers, ring_busy, mixed and workload runs fail on ACK windows. With the
+frozen case files (``+cases``), the tarpit_slots run fails on the directed
+checks alone, from the first halved window on.
+
+The draw put no mutant in the changed lines. The survivors are the frozen
+design's (the ageing tick's zero test, the tarpit macro's enable, the RST
+term of the retransmission test, a bit of the walk's wait counter, and at
+the top the crossing's cancelled flag, one synchroniser stage, the sweep
+grant's free-lane term and bank0's byte alignment). We therefore ran four
+mutants of the new window by hand. Every one fails the bench:
+
+============================= ===============================================
+Mutant of retransmit_window   Runs that fail
+============================= ===============================================
+No shift                      8 of 12, tarpit_slots among them
+Bit 15 stuck at 1             8 of 12
+Bit 0 stuck at 1              8 of 12
+Bit 0 stuck at 0              tarpit_slots (the bank1 flow) and backpressure
+============================= ===============================================
+
+Not run here: gatesim, the physical ECO on the frozen databases and its
+sign-off configuration, and the ACK partition's checks, whose RTL the ECO
+does not touch.
