@@ -80,6 +80,26 @@ module frl_ack_jobs (
     expiry_line <= now + {1'b1, ~job_timeout} + 17'(tick);
   end
 
+  // Job input register
+  // A job is taken into a register at the port, with its arrival tick, and
+  // written to its entry a cycle later. The port arrives late in the cycle
+  // (the top keeps 60% of it) and its valid fans out to the enables of the
+  // entries' clock gates, which are clocked ahead of their registers.
+  logic         job_held_valid;
+  logic [160:0] job_held;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      job_held_valid <= 1'b0;
+    end else begin
+      job_held_valid <= job_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    job_held <= {now, job_data};
+  end
+
   // Waiting jobs
   // The pointers carry a wrap bit, so that 64 waiting jobs and none differ.
   logic [6:0]   tail;
@@ -92,13 +112,13 @@ module frl_ack_jobs (
 
     frl_clock_gate u_gate (
       .clock       (clk_core),
-      .enable      (job_valid && tail[5:0] == 6'(index)),
+      .enable      (job_held_valid && tail[5:0] == 6'(index)),
       .scan_en     (scan_en),
       .gated_clock (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      job <= {now, job_data};
+      job <= job_held;
     end
 
     assign entry_data[index] = job;
@@ -107,7 +127,7 @@ module frl_ack_jobs (
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       tail <= '0;
-    end else if (job_valid) begin
+    end else if (job_held_valid) begin
       tail <= tail + 7'd1;
     end
   end
