@@ -104,16 +104,12 @@ $(foreach level,$(LEVELS),cts-$(level)): cts-%: place-%
 $(foreach level,$(LEVELS),grt-$(level)): grt-%: cts-%
 	@$(call late_stage,$*,grt,build/$*/3_cts.odb,build/$*/4_grt.odb)
 
-# Detailed route, on more threads: the router scales with them. The ACK
-# partition's route did not converge: after its first pass (28 minutes) it
-# still had 23,714 violations, and 18,554 halfway through the second (another
-# 27 minutes), so for now it stops after the first pass (DROUTE_END_ITER=0;
-# at 1 the router also runs the second pass).
+# Detailed route, on more threads: the router scales with them
 ROUTE_THREADS := 7
 $(foreach level,$(LEVELS),route-$(level)): route-%: grt-%
 	@$(STAGE) --stamp build/$*/route.stamp --log build/$*/route.log \
 	  --inputs build/$*/4_grt.odb flow/route.tcl $(PHYSICAL_INPUTS) $(call level_inputs,$*) --outputs build/$*/5_route.odb \
-	  -- $(call stage_env,$*) $(if $(filter frl_ack,$*),DROUTE_END_ITER=0) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl
+	  -- $(call stage_env,$*) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl
 
 # Final database and hand-off views: netlist, SPEF, SDC of both modes and
 # GDS. The top's GDS takes in the partitions'.

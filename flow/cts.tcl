@@ -45,7 +45,7 @@ if {$design eq "frl_top"} {
 # register's clock less 10 ps, judged at the slow corner with the wire to the
 # pin counted at 0.3 ps/um. Only nets within 100 um of the pin are taken.
 proc tree_source {net stop} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 400} {incr depth} {
     if {[$net getName] eq $stop} {
       return $stop
     }
@@ -146,6 +146,11 @@ foreach {iterm name} $memory_clocks {
   $iterm connect $best
   puts [format "cts: %s/%s on %s, %.1f um away, driver at %.1f ps for a target of %.1f ps" \
     $inst_name [[$iterm getMTerm] getName] [$best getName] $best_distance $best_arrival $target]
+}
+
+if {$design eq "frl_top"} {
+  estimate_parasitics -placement
+  balance_port_registers clk_core 30.0
 }
 
 estimate_parasitics -placement

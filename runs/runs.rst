@@ -17,6 +17,7 @@ bench and mutants    f679fae RTL bench                                          
 bank sign-off        bcf6c36 signoff   +5.8   0      +6.6    0        7,315  4,900    First pass to GDS
 ack sign-off         e9eaf3a signoff   -68.5  -5,070 -47.7   15,867   9,702  10,715   First pass to GDS
 top sign-off         e9eaf3a signoff   -55.4  -209   -27.4   0        24,713 57,889   First pass to GDS
+bank sign-off        a2e0b5c signoff   +3.7   0      +6.2    0        0      4,950    Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells
