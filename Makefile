@@ -17,7 +17,7 @@ STAGE := $(PYTHON) scripts/stage.py
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 stage_env = env DESIGN=$(1) BUILD=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) TMPDIR=/tmp
 
-.PHONY: test lint libs check-frl_bank $(foreach level,$(LEVELS),synth-$(level) synth-timing-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) final-$(level) bench-$(level) early-$(level)) abstract-frl_bank abstract-frl_ack
+.PHONY: test lint libs check-frl_bank $(foreach level,$(LEVELS),synth-$(level) synth-timing-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) final-$(level) bench-$(level) early-$(level) abstract-$(level))
 .DELETE_ON_ERROR:
 
 # Continuous integration
@@ -120,9 +120,10 @@ final-frl_top: $(foreach partition,frl_bank frl_ack,final-$(partition))
 $(foreach level,$(LEVELS),final-$(level)): final-%: route-%
 	@$(call physical_stage,$*,final,build/$*/5_route.odb,$(call FINAL_OUTPUTS,$*),$(call CONSTRAINTS,$*) flow/layout_image.py $(if $(filter frl_top,$*),$(ABSTRACTS) $(PARTITION_GDS)))
 
-# Partition views for the top: LEF, and Liberty of the routed partition
-# with its extracted parasitics, one session a corner
-abstract-frl_bank abstract-frl_ack: abstract-%: final-%
+# Views of a level: LEF, and Liberty of the routed level with its extracted
+# parasitics, one session a corner. The top uses the partitions'; the
+# top's own are for chip integration.
+abstract-frl_bank abstract-frl_ack abstract-frl_top: abstract-%: final-%
 	@$(call physical_stage,$*,abstract,build/$*/6_final.odb,$(foreach file,lef ss.lib tt.lib ff.lib,build/$*/$*.$(file)),$(call CONSTRAINTS,$*) build/$*/$*.spef)
 
 # Sign-off
@@ -152,7 +153,7 @@ check-frl_bank: place-frl_bank
 SIGNOFF_THREADS := 7
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS :=
-signoff: signoff-frl_bank signoff-frl_ack signoff-frl_top checks
+signoff: signoff-frl_bank signoff-frl_ack signoff-frl_top abstract-frl_top checks
 
 # signoff_run NAME: the whole run, its printed lines kept in build/signoff/NAME.txt
 signoff_run = mkdir -p build/signoff; signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/$(1).toml \

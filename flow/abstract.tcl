@@ -1,6 +1,7 @@
-# Abstract of a partition for the top: LEF and a timing view a corner
+# Abstract of a level: LEF and a timing view a corner, for the top and for
+# chip integration
 #
-# The views come from the routed and filled partition with its extracted
+# The views come from the routed and filled level with its extracted
 # parasitics, so that the top's tree is balanced against the partition's
 # real insertion delay. Views taken after global route gave about 40 ps more
 # latency than the routed partition, and flat timing then missed hold by
@@ -9,9 +10,6 @@
 source [file join [file dirname [info script]] platform.tcl]
 
 open_stage 6_final
-if {$design ni $partitions} {
-  error "$design is not a partition"
-}
 # write_timing_model counts the inputs' driving cell into every arc (25 ps
 # on the clock ports), which the top then counts again. The constraints are
 # therefore read with their set_driving_cell left out, and the view is

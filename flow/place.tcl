@@ -122,6 +122,18 @@ if {$design in $partitions} {
   clone_clock_gates 48 32
 }
 
+# Split gates in LVT
+# The RVT gate slows down at SS far more than the LVT buffers of the free
+# registers' tree, so a tree balanced at SS put the free registers 65 ps
+# after the gated ones at FF, and hold repair then took 8,831 buffers.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match ICG* [[$inst getMaster] getName]] && ([string match *_clone* $name] || [$block findInst ${name}_clone1] ne "NULL")} {
+    $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_L]
+  }
+}
+
 # The stitched chains end on scan_out, which the constraints must cover
 check_constraints
 global_connect

@@ -79,3 +79,58 @@ databases: the bank's power grid, its clock tree and then its global route
 were found up to date by content after a rerun of the stage before. The
 rerun of the first pass that gave a different bank database was not
 reproduced, so its cause is still not known.
+
+ACK clock gates
+---------------
+
+The first pass missed setup by 68.5 ps at the job entries' clock gate
+enables and needed 11,400 hold buffers. The tree builder's log showed why:
+each entry's 161 registers were spread over the partition's height, since
+the placer puts each bit beside its column of the read multiplexer, and the
+gate got a tree of four levels below it.
+
+    [INFO CTS-0010]  Clock net "u_jobs.entry\[9\].entry_clock" has 161 sinks.
+    [INFO CTS-0024]  Normalized sink region: [(5.27185, 2.1037), (46.5519, 117.496)].
+
+flow/clock_gates.tcl now splits every gate of a partition with more than 48
+registers into copies that serve compact groups of at most 32, each copy
+placed at its group's centre (68 gates became 552). The tree builder then
+adds at most one level below a gate. Measured on the tree alone, before
+repair, at SS with placement parasitics:
+
+============================ =================== ===================
+ACK registers of clk_core    count               arrival (mean, range)
+============================ =================== ===================
+behind a clock gate          11,291              377.5 ps (355 to 399)
+free                         491                 379.5 ps (373 to 388)
+clock gate inputs            552                 285.4 ps (261 to 310)
+============================ =================== ===================
+
+Gated and free registers land within 2 ps of each other on average; the
+latest gated register and the earliest free one are 26 ps apart. The options
+``-balance_levels`` and ``-delay_buffer_derate 0.5`` gave the same tree;
+``-no_insertion_delay`` put the free registers 91 ps before the gated ones.
+
+The gates still sit 92 ps ahead of their registers, and the enables came
+straight from the job port, which arrives 472 ps into the cycle (the top
+keeps 60% of it) and fans out to 64 decoded enables. After the tree and
+repair the worst setup path was
+
+    Startpoint: job_valid (input port clocked by clk_core)
+    Endpoint: u_jobs.entry[55].u_gate.gate_cell_clone5
+    -91.7   slack (VIOLATED)
+
+so the job port is now registered in the RTL (commit 794745a) and the
+entries are written a cycle later from that register.
+
+ACK placement density
+---------------------
+
+flow/place.tcl set the global placement's target density 0.15 above the
+cells' share of the rows, 0.67 for the ACK partition's 52%, and the placer
+packed the logic into the west two thirds and left the corner south of the
+header memories empty. A partition now takes its cells' share plus 0.08
+(0.50 for the ACK partition, 0.45 for the bank, where the placer raises it
+to 0.48), so the logic spreads over the whole partition
+(runs/frl_ack_place.png), and the placement's trial global route has no
+overflow.

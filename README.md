@@ -76,23 +76,30 @@ build/NAME/; scripts/stage.py reruns a stage only when the content of its
 inputs (scripts, constraints, the previous database) has changed, so a run
 restarts from the stage whose inputs changed. The stages are `make
 synth-NAME`, `floorplan-NAME`, `place-NAME`, `cts-NAME`, `grt-NAME`,
-`route-NAME` and `final-NAME` for NAME in frl_bank, frl_ack and frl_top, and
-`abstract-frl_bank` and `abstract-frl_ack` for the partition views.
+`route-NAME`, `final-NAME` and `abstract-NAME` for NAME in frl_bank, frl_ack
+and frl_top. Every stage runs at a fixed thread count (4, the detailed router
+7), and a stage run again on the same inputs gives the same database, so a
+stage whose inputs are unchanged in content is skipped.
 
 | Stage | Database | What it does |
 |---|---|---|
 | synth | synth.v | Yosys with read_slang, ABC at the slow corner |
 | floorplan | 1_*.odb | die, memories or partitions, pins, taps, supply grid |
-| place | 2_place.odb | global placement, scan swap and stitching, spares, repair, legalisation |
+| place | 2_place.odb | global placement, scan swap and stitching, spares, clock gates split by place in the partitions, port buffers, repair, legalisation |
 | cts | 3_cts.odb | clock trees at SS and FF together, memory clocks put back on the tree, constraints read again with propagated clocks, setup and hold repair |
 | grt | 4_grt.odb | global route (M2 to M6 in the partitions, M2 to M7 at the top), repair on global-route parasitics, antenna diodes |
 | route | 5_route.odb | detailed route, antenna repair |
-| final | 6_final.* | fill, netlist, SPEF (the kit's extraction rules), SDC of both modes, DEF, GDS (KLayout), layout picture |
-| abstract | NAME.lef, NAME.{ss,tt,ff}.lib | the partition's LEF and a Liberty view a corner, each corner in a session of its own, from the partition after global route |
+| final | 6_final.* | fill, DEF and GDS (KLayout, from the DEF written before extraction), netlist, SPEF (the kit's extraction rules), SDC of both modes, layout picture |
+| abstract | NAME.lef, NAME.{ss,tt,ff}.lib | the level's LEF and a Liberty view a corner, each corner in a session of its own, from the routed level with its SPEF |
 
 The hand-off views of a level are build/NAME/6_final.gds, 6_final.v,
-NAME.spef, 6_final.func.sdc and 6_final.shift.sdc, and for a partition
-NAME.lef and NAME.{ss,tt,ff}.lib.
+NAME.spef, 6_final.func.sdc, 6_final.shift.sdc, NAME.lef and
+NAME.{ss,tt,ff}.lib. `make handoff` collects them into build/handoff/frozen
+with a manifest of checksums (scripts/manifest.py), and doc/integration.rst
+describes them for chip integration. The tarpit window ECO is kept as
+patches in eco/ (see eco/README.rst); `make eco-src` applies them to a copy
+of the checkout and `make eco-bench` runs the bench, mutants and coverage on
+the patched RTL.
 
 `make -k signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` whole on frl_bank, frl_ack and frl_top (each run's printed
@@ -105,11 +112,8 @@ fail:
 | scan flush through every chain of the routed netlists | scripts/scan_flush.py | tests/cases/scan_broken_chain |
 | four-state reset simulation in Icarus: no control output unknown after reset | scripts/reset_x_sim.py | tests/cases/reset_x_unreset_flag |
 | flat timing of the top with every partition copy, extracted parasitics, both modes, SS and FF | scripts/flat_timing.py | tests/cases/flat_timing_short_period |
-| utilisation of each partition, top channel widths, SLVT share, IR split | scripts/check_targets.py | tests/cases/targets_over_limits |
-
-The 16-cycle descriptor-to-verdict latency is held by sign-off's bench
-figure bench_verdict_latency_cycles, so the project has no script of its own
-for it.
+| utilisation of each partition, top channel widths, SLVT share, IR split (1.0% a partition, 2.0% top) | scripts/check_targets.py | tests/cases/targets_over_limits |
+| descriptor-to-verdict latency of 500 descriptors of pass, drop and tarpit traffic, at most 16 cycles | scripts/latency.py | tests/cases/latency_extra_stage |
 
 ## Layout of the repository
 
