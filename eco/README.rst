@@ -59,6 +59,9 @@ eco-cases     Runs the model's tests in the copy and writes the case files
 eco-bench     Runs ``signoff run ... --only lock,design,bench,mutants,coverage``
               for frl_bank and then frl_top in the copy, on three cores,
               with reports in build/eco/signoff/LEVEL
+eco-frl_bank  Resynthesises the patched bank, lists the cones that
+              changed, patches a copy of the frozen routed bank and writes
+              its hand-off views, all in build/eco/build/frl_bank
 ============= ===========================================================
 
 ``ECO_PATCHES``, ``ECO_SRC``, ``ECO_LEVELS``, ``ECO_CHECKS`` and
@@ -77,6 +80,67 @@ To make a patch again after a change of the frozen files, we apply the
 patches before it to a fresh copy, edit there and take the difference. For
 bench.patch the case files are written by the patched generator with
 ``--halve-window``.
+
+Physical ECO of the bank
+------------------------
+
+The frozen bank (build/frl_bank, built by ``make abstract-frl_bank``) is
+never written. eco-frl_bank copies its routed and filled database to
+build/eco/frozen/frl_bank.odb, which the sign-off's [frozen] table compares
+against, and to build/eco/build/frl_bank/6_frozen.odb, where the ECO starts.
+Each step is a stage with a content stamp, as in the main flow:
+
+============== =============================================================
+Stage          Work
+============== =============================================================
+synth          flow/synth.tcl of the patched copy, run in build/eco/src
+cones          eco/changed_cones.py: both netlists are cut at every flop,
+               clock gate and macro, and each cone of the patched netlist is
+               proved equal to the frozen one or shown to differ (Yosys and
+               ABC). An undecided cone fails the stage
+eco            eco/bank_eco.tcl on the frozen database: checks that the
+               cones it patches are exactly the changed ones, adds the new
+               gates, routes the touched nets again and repairs antennas
+final          flow/final.tcl: netlist, SPEF, SDC of both modes, DEF and GDS
+abstract       flow/abstract.tcl: LEF and the three Liberty views
+============== =============================================================
+
+Synthesis names the window field of the write stage (write_entry[80:65])
+after the job bus that it drives, so the changed registers are
+rsp_data[83:69], window bits 0 to 14. Bit 15 and every macro pin keep their
+cones. A retry step never comes with a fresh start, so each new next state
+is the frozen one ORed with the retry step and the next stored bit:
+
+.. code-block:: text
+
+   D(bit) = frozen_D(bit) | (retry_step & tarpit_read_data[66 + bit])
+
+Each bit gets a new AO21x1 (LVT) beside its flop, and a new BUFx4 beside the
+retry step's BUFx3 drives the 15 new gates, so the retry step's own net,
+whose path from the memory's read data has about 25 ps of slack, gains only
+one pin. The fill and decap cells around each new cell are taken out, only
+the new cells are legalised (every other cell is LOCKED meanwhile), and
+flow/final.tcl fills the gaps again. No frozen cell moves and no frozen gate
+becomes dead. eco_cells.txt in the build folder lists the new cells, their
+connections and the fill that was taken out.
+
+The spares beside the tarpit memory do not serve this cone. They stand 50
+to 80 um south of the window flops and of the retry step, and the first
+attempt, which wired the cone through a spare AO22 as buffer and the spare
+AO21 and AO22 gates, missed setup by 179 ps (the retry step reached
+rsp_data[80]_reg through 195 ps and 141 ps of x1 gates on long wires). The
+spares therefore stay tied.
+
+signoff/frl_bank_eco.toml signs the result off against the same limits. Its
+design file (eco/frl_bank.json) names the patched RTL, bench, case files,
+plan and model in build/eco/src, so eco-src must have run first. Every bench
+run gets ``+cases=build/eco/src/tests/cases``, because the bench would read
+the frozen case files under tests/cases of the project's root otherwise.
+
+.. code-block:: sh
+
+   make eco-frl_bank
+   signoff run signoff/frl_bank_eco.toml -j 4 --out build/eco/signoff/frl_bank_eco
 
 Results
 -------

@@ -1,4 +1,4 @@
-# Tarpit window ECO on the routed bank: spare gates, new wires, no cell moved
+# Tarpit window ECO on the routed bank
 
 source [file join [file dirname [info script]] .. flow platform.tcl]
 
@@ -26,28 +26,6 @@ proc pin_net {inst_name pin} {
     error "$inst_name/$pin is not connected"
   }
   return [$iterm getNet]
-}
-
-# Spares in order of use. A spare must still hang on its tie net, or an
-# earlier ECO has taken it.
-proc take_spare {kind} {
-  global spares_used
-  for {set index 0} {1} {incr index} {
-    set inst [[ord::get_db_block] findInst spare_${kind}_$index]
-    if {$inst eq "NULL"} {
-      error "no free spare_${kind}_*"
-    }
-    set name [$inst getName]
-    if {$name in $spares_used} {
-      continue
-    }
-    set net [[$inst findITerm A1] getNet]
-    if {$net ne "NULL" && [string match spare_low_* [$net getName]]} {
-      lappend spares_used $name
-      $inst setDoNotTouch 0
-      return $inst
-    }
-  }
 }
 
 # The nets whose pins change lose their wires before the reroute
@@ -93,48 +71,92 @@ if {[lsort $changed] ne [lsort $patched]} {
   error "the resynthesis changed [lsort $changed], the script patches [lsort $patched]"
 }
 
+# New cells beside the changed flops
+# The spare gates stand 50 to 80 um south of this cone (the flops at y 96
+# to 111 um, the retry step's buffer at 128 um, the spares at 49 um). Wired
+# through them, the retry step reached the window flops 179 ps after the
+# clock edge, so the gates are added at the flops instead, in gaps cut into
+# the fill, and the spares stay tied for a later ECO.
+set core_row [lindex [$block getRows] 0]
+set row_height [[$core_row getSite] getHeight]
+set site_width [[$core_row getSite] getWidth]
+set added {}
+set removed_fill {}
+proc add_cell {master name x y} {
+  global block added removed_fill row_height
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  foreach other [$block getInsts] {
+    if {![regexp {^(FILLER|DECAP)} [[$other getMaster] getName]]} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMax] > $x - $width - [dbu 1.0] && [$box xMin] < $x + 2 * $width + [dbu 1.0] &&
+        [$box yMax] > $y - $row_height && [$box yMin] < $y + 2 * $row_height} {
+      lappend removed_fill [$other getName]
+      odb::dbInst_destroy $other
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend added $inst
+  return $inst
+}
+
 global_route -start_incremental
 
-set spares_used {}
+# The retry step already drives 18 pins from one BUFx3, and its path from
+# the memory's read data has 25 ps of slack, so a buffer of its own beside
+# that BUFx3 drives the 15 new gates.
 set retry_step [pin_net u_tarpit_unit.write_retry_step_reg D]
-
-# The retry step already drives 18 pins from place956, and its path from
-# the read data is within 25 ps of the period. A spare AO22 with both pairs
-# tied together buffers it for the 15 new gates.
-set buffer [take_spare ao22x1]
+set source_buffer ""
+foreach iterm [$retry_step getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set source_buffer [$iterm getInst]
+  }
+}
+set location [$source_buffer getLocation]
+set buffer [add_cell BUFx4_ASAP7_75t_L eco_retry_step_buffer [lindex $location 0] [lindex $location 1]]
 set step_net [odb::dbNet_create $block eco_retry_step]
-attach $buffer A1 $retry_step
-attach $buffer A2 $retry_step
+attach $buffer A $retry_step
 attach $buffer Y $step_net
-puts "eco: [$buffer getName] buffers [$retry_step getName]"
 
-# AO21 first, then AO22 with both B pins on the frozen next state
 for {set bit 0} {$bit < 15} {incr bit} {
   set register [lindex $registers $bit]
   set flop [find_inst $register]
   set frozen_d [pin_net $register D]
   set read_bit [pin_net u_tarpit.u_macro rd_out\[[expr {$window + $bit + 1}]\]]
-  if {[llength [lsearch -all -glob $spares_used spare_ao21x1_*]] < 8} {
-    set gate [take_spare ao21x1]
-    set pins {A1 A2 B}
-  } else {
-    set gate [take_spare ao22x1]
-    set pins {A1 A2 B1 B2}
-  }
+  set location [$flop getLocation]
+  set gate [add_cell AO21x1_ASAP7_75t_L eco_window_gate_$bit [lindex $location 0] [lindex $location 1]]
   set new_d [odb::dbNet_create $block eco_window_next_$bit]
   attach $gate A1 $step_net
   attach $gate A2 $read_bit
-  foreach pin [lrange $pins 2 end] {
-    attach $gate $pin $frozen_d
-  }
+  attach $gate B $frozen_d
   attach $gate Y $new_d
   attach $flop D $new_d
   puts "eco: $register/D from [$gate getName] on [$frozen_d getName], [$read_bit getName]"
 }
+global_connect
 
-foreach name $spares_used {
-  [find_inst $name] setDoNotTouch 1
+# Only the new cells move into the gaps
+set unlocked {}
+foreach inst [$block getInsts] {
+  if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unlocked $inst
+  }
 }
+detailed_placement
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
+utl::teeStringBegin
+set failed [catch {check_placement -verbose} message]
+utl::teeStringEnd
+if {$failed} {
+  error "placement is not legal after the ECO: $message"
+}
+puts "eco: [llength $added] cells added, [llength $removed_fill] fill cells taken out"
 
 # No gate becomes dead: each frozen next state feeds its new gate.
 foreach name [dict keys $touched] {
@@ -143,7 +165,7 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $spares_used] spares used, [dict size $touched] nets to route again"
+puts "eco: [dict size $touched] nets to route again"
 
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
@@ -169,17 +191,21 @@ if {$violations > 0} {
   error "detailed route leaves $violations violations, see $drc"
 }
 
-# Record of the spares
+# Record of the new cells and the fill taken out for them
 set handle [open $build/eco_cells.txt w]
-foreach name $spares_used {
-  set inst [find_inst $name]
+foreach inst $added {
   set pins {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
       lappend pins [[$iterm getMTerm] getName]=[[$iterm getNet] getName]
     }
   }
-  puts $handle "$name [[$inst getMaster] getName] [join $pins { }]"
+  set location [$inst getLocation]
+  puts $handle [format "added %s %s at %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+    [microns [lindex $location 0]] [microns [lindex $location 1]] [join $pins { }]]
+}
+foreach name $removed_fill {
+  puts $handle "fill $name"
 }
 close $handle
 

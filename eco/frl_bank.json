@@ -64,18 +64,18 @@
       "build/eco/src/tests/cases"
     ],
     "plusargs": [
-      "+test=workload +cases=build/eco/src/tests/cases/workload",
-      "+test=spacing +cases=build/eco/src/tests/cases/spacing",
-      "+test=sweep_wrap +cases=build/eco/src/tests/cases/sweep_wrap",
-      "+test=tarpit_slots +cases=build/eco/src/tests/cases/tarpit_slots",
-      "+test=ageing +cases=build/eco/src/tests/cases/ageing",
-      "+test=reset_core +cases=build/eco/src/tests/cases/reset_core",
-      "+test=reset_ring +cases=build/eco/src/tests/cases/reset_ring",
-      "+test=backpressure +cases=build/eco/src/tests/cases/backpressure",
-      "+test=headers +cases=build/eco/src/tests/cases/headers",
-      "+test=ring_busy +cases=build/eco/src/tests/cases/ring_busy",
-      "+test=mixed +cases=build/eco/src/tests/cases/mixed",
-      "+test=corners +cases=build/eco/src/tests/cases/corners"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=spacing +cases=build/eco/src/tests/cases",
+      "+test=sweep_wrap +cases=build/eco/src/tests/cases",
+      "+test=tarpit_slots +cases=build/eco/src/tests/cases",
+      "+test=ageing +cases=build/eco/src/tests/cases",
+      "+test=reset_core +cases=build/eco/src/tests/cases",
+      "+test=reset_ring +cases=build/eco/src/tests/cases",
+      "+test=backpressure +cases=build/eco/src/tests/cases",
+      "+test=headers +cases=build/eco/src/tests/cases",
+      "+test=ring_busy +cases=build/eco/src/tests/cases",
+      "+test=mixed +cases=build/eco/src/tests/cases",
+      "+test=corners +cases=build/eco/src/tests/cases"
     ],
     "instance": "dut.u_bank0"
   },

@@ -44,6 +44,25 @@ puts [format "place: cells %.1f um2 in %.1f um2 of rows, target density %.2f" $c
 
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 
+# Clock gates with registers spread over a partition are split by place.
+# At the top the tree builder takes every gate as a sink of the partitions'
+# tree, and 188 gates there spread that tree's arrivals over 480 ps, so the
+# top keeps one gate an enable.
+if {$design in $partitions} {
+  clone_clock_gates 48 32
+}
+
+# Split gates in LVT
+# The gates are put in the flavour of the tree's buffers, so that gated and
+# free branches scale alike from SS to FF.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match ICG* [[$inst getMaster] getName]] && ([string match *_clone* $name] || [$block findInst ${name}_clone1] ne "NULL")} {
+    $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_L]
+  }
+}
+
 stitch_scan_chains $build/scan_chains.txt
 
 # Spare cells for the tarpit ECO: muxes (AO22 with an inverted select), AND-OR
@@ -112,26 +131,6 @@ if {$design eq "frl_bank"} {
   set_dont_touch [get_cells $kept]
   set_dont_touch [get_nets spare_low_*]
   puts "place: $count spare cells beside [$tarpit getName]"
-}
-
-# Clock gates with registers spread over a partition are split by place.
-# At the top the tree builder takes every gate as a sink of the partitions'
-# tree, and 188 gates there spread that tree's arrivals over 480 ps, so the
-# top keeps one gate an enable.
-if {$design in $partitions} {
-  clone_clock_gates 48 32
-}
-
-# Split gates in LVT
-# The RVT gate slows down at SS far more than the LVT buffers of the free
-# registers' tree, so a tree balanced at SS put the free registers 65 ps
-# after the gated ones at FF, and hold repair then took 8,831 buffers.
-set db [ord::get_db]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match ICG* [[$inst getMaster] getName]] && ([string match *_clone* $name] || [$block findInst ${name}_clone1] ne "NULL")} {
-    $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_L]
-  }
 }
 
 # The stitched chains end on scan_out, which the constraints must cover

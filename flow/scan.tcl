@@ -153,6 +153,44 @@ proc serpentine {flops band} {
   return $ordered
 }
 
+# Flops behind a clock gate that was split by place stay together in a
+# chain: each split gate's flops follow one another from the first of them
+# in serpentine order, so that a shift from one flop to the next crosses no
+# skew between gates except at the group's ends.
+proc group_by_split_gate {flops} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  set keys {}
+  foreach inst $flops {
+    set key ""
+    set driver ""
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+      set name [$driver getName]
+      if {[string match *_clone* $name] || [$block findInst ${name}_clone1] ne "NULL"} {
+        set key $name
+      }
+    }
+    lappend keys $key
+    dict lappend groups $key $inst
+  }
+  set ordered {}
+  set placed [dict create]
+  foreach inst $flops key $keys {
+    if {$key eq ""} {
+      lappend ordered $inst
+    } elseif {![dict exists $placed $key]} {
+      dict set placed $key 1
+      lappend ordered {*}[dict get $groups $key]
+    }
+  }
+  return $ordered
+}
+
 proc compare_serpentine {a b} {
   set row [expr {[lindex $b 0] - [lindex $a 0]}]
   if {$row != 0} {
@@ -235,7 +273,7 @@ proc stitch_scan_chains {report} {
   for {set part 0} {$part < $parts} {incr part} {
     set first [expr {$part * $count / $parts}]
     set last [expr {($part + 1) * $count / $parts - 1}]
-    lappend chains [serpentine [lrange $sorted $first $last] $band]
+    lappend chains [group_by_split_gate [serpentine [lrange $sorted $first $last] $band]]
   }
 
   set handle [open $report w]

@@ -134,3 +134,85 @@ header memories empty. A partition now takes its cells' share plus 0.08
 to 0.48), so the logic spreads over the whole partition
 (runs/frl_ack_place.png), and the placement's trial global route has no
 overflow.
+
+ACK hold buffers
+----------------
+
+With the gates split and the job port registered, setup closed after the
+tree (+1.0 ps at SS), but hold repair still found 10,732 endpoints and
+inserted 8,831 buffers. The split gates were then swapped to ICGx2 in LVT,
+which gave the same picture (9,988 endpoints, 10,249 buffers). The arrivals
+of that build, one corner a session with placement parasitics:
+
+===================== =================== ===================
+ACK, clk_core         SS mean (range)     FF mean (range)
+===================== =================== ===================
+behind a clock gate   361.9 (332 to 390)  219.1 (201 to 242)
+free                  339.7 (329 to 372)  196.2 (189 to 218)
+clock gate inputs     286.7 (258 to 306)  175.5 (159 to 200)
+===================== =================== ===================
+
+The gated registers sit about 22 ps after the free ones at both corners,
+which is close to what the tree builder's balancing gives. Our first guess,
+that the job register (a free register feeding all 64 entries) caused the
+hold misses, was wrong: giving it a clock gate of its own left 10,255
+endpoints and 10,455 buffers. The hold misses of a tree without repair, at
+FF, grouped by start and end, showed the real cause:
+
+    HOLD total 3342
+    HOLD 2804 u_jobs.entry[].job[]_reg/QN -> u_jobs.entry[].job[]_reg/SI
+    HOLD 205 hdr_data[] -> first_write_data[]_reg/D
+    HOLD 125 job_data[] -> u_jobs.job_held[]_reg/D
+
+The scan chains, stitched in serpentine order before the gates were split,
+hop between registers of different split gates at almost every flop, and
+each hop is a path of one clock-to-output against the skew between two
+gated branches. The gates are now split before the chains are stitched, and
+within a chain the registers of one split gate follow one another
+(``group_by_split_gate`` in flow/scan.tcl), so a chain crosses between gates
+only at a group's ends. The job register's own gate was dropped again.
+
+=========================== ============ ============ =============
+ACK after the tree          first pass   gates split  chains by gate
+=========================== ============ ============ =============
+hold buffers                11,400       10,249       560
+setup, SS (ps)              -68.5 (run)  +3.2         +6.2
+hold after repair (ps)      -47.7 (run)  +9.8         +9.2
+utilisation                 63.6%        64%          59%
+=========================== ============ ============ =============
+
+Top configuration: crossings, resets and constant outputs
+---------------------------------------------------------
+
+The top's crossing entries named ``*u_ring_node.*``, while the top's own ring
+node is u_node, so 120 crossings were unlisted. The entries now name
+``u_node.*``. The raw resets reach the partitions' reset pins, where the top
+sees no flip-flop, so a ``reset`` or ``synchroniser`` entry fails there
+("reaches u_ack.rst_core_n, which is no flip-flop"); they are listed with
+scheme ``other`` and the reason that each partition synchronises them itself,
+which the partitions' own runs verify. The specification says so in its
+reset section. The ACK frame's 33 constant ack_data bits are listed under
+``[[allow]] constant_output`` in the ACK partition, grouped by frame field,
+and as static at the top. Partial runs on the e9eaf3a build:
+
+================== ================================ ==========================
+Check              e9eaf3a configuration            new configuration
+================== ================================ ==========================
+ACK structure      33 constant outputs unlisted     passes (33 listed)
+top crossings      120 unlisted                     133 listed, passes
+================== ================================ ==========================
+
+Scan paths in functional mode
+-----------------------------
+
+The top's worst setup path was scan_in[19] to u_ack/scan_in[1] in func mode.
+scan_en is held at 0 by case analysis in that mode, so no scan flop selects
+its SI pin, but the partitions' timing views keep their scan_in arcs. The
+top's func constraints now leave the scan paths' setup to shift mode
+(``set_false_path -setup`` from scan_in, to scan_out and through the
+partitions' scan pins); their hold checks stay, so that every scan pin
+keeps a check. The testbench asserts in every functional run that scan_en
+stays low, and fails when it rises (seen once on a copy that raised it for
+one cycle: ``BENCH FAIL spacing ... scan_en is 1 in a functional run``).
+We chose this over registering the chains at the west edge because it
+needs no change to the partitions' pins or the top's netlist.
