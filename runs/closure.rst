@@ -76,9 +76,14 @@ Reproducible stages
 Every stage runs at a fixed thread count (4, the router 7). In this round,
 stages that were run again with unchanged inputs gave bit-identical
 databases: the bank's power grid, its clock tree and then its global route
-were found up to date by content after a rerun of the stage before. The
-rerun of the first pass that gave a different bank database was not
-reproduced, so its cause is still not known.
+were found up to date by content after a rerun of the stage before. After
+flow/scan.tcl changed (a change that leaves the bank's chains as they
+were), the bank was rebuilt from the floorplan to its views, and its
+6_final.odb, netlist, both SDC files and picture came out bit-identical to
+the signed-off ones. Its SPEF differs, at least in its ``*DATE`` line, and so
+does its GDS. The rerun of the first pass that gave a different bank
+database was not reproduced, so its cause is still not known. No stamp was
+written or re-keyed by hand in this round.
 
 ACK clock gates
 ---------------
@@ -216,3 +221,41 @@ stays low, and fails when it rises (seen once on a copy that raised it for
 one cycle: ``BENCH FAIL spacing ... scan_en is 1 in a functional run``).
 We chose this over registering the chains at the west edge because it
 needs no change to the partitions' pins or the top's netlist.
+
+ACK partition at global route
+-----------------------------
+
+The rebuilt partition (chains by gate) reached global route with the
+placement's repairs and the tree's hold buffers in place. With the global
+routes' parasitics it first read ``worst slack max -495.45`` and ``worst slack
+min -267.59``, from 134 nets over the slew limit once their routed length was
+known; repair_design buffered them (270 buffers), and setup repair then took
+the 97 remaining endpoints from -122.5 ps to +5.2 ps. The incremental global
+route that follows the hold repair then gave up the non-default rule of some
+gated clock nets to relieve congestion (``GRT-0273 Disabled NDR (to reduce
+congestion) for net: u_egress.output_clock_clone3``) and had not finished
+after an hour, so the partition's detailed route, GDS and whole run did not
+happen in this round. The congestion map of that run is the next thing to
+read.
+
+Top trial against the routed bank
+---------------------------------
+
+A trial of the top used the routed bank's views (abstract.tcl from the
+routed database with its SPEF, no driving cell) and, since the ACK partition
+was not routed, ACK views written from its global route. The mean clock
+arrival of the top's port registers fell from 878 ps to 645 ps with the
+routed bank's views, and the tree builder added 83 delay buffers to clk_core
+(146 against the earlier views).
+
+================== ======================== ========================
+Top, this round    first-pass views         routed bank views
+================== ======================== ========================
+setup after tree   -14.7 ps                 -8.1 ps
+setup at grt       -58.2 ps                 -2.6 ps
+hold at grt        +7.6 ps                  +8.8 ps
+================== ======================== ========================
+
+The trial's detailed route and its GDS were still running at the end of the
+round, so the via stacks' M6.W.2 and M7.W.2 markers are not yet checked on a
+GDS.
