@@ -178,6 +178,7 @@ Bit 0 stuck at 1              8 of 12
 Bit 0 stuck at 0              tarpit_slots (the bank1 flow) and backpressure
 ============================= ===============================================
 
-Not run here: gatesim, the physical ECO on the frozen databases and its
-sign-off configuration, and the ACK partition's checks, whose RTL the ECO
+The bank's physical ECO and its whole sign-off run are recorded in the run
+record Tarpit window ECO on the routed bank. Not run here: the top's ECO on
+the patched bank views, and the ACK partition's checks, whose RTL the ECO
 does not touch.

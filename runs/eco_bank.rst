@@ -64,16 +64,17 @@ retry step for them, so place956 gains one pin. Around each new cell the fill
 and decap cells are taken out (155 in all), every other cell is LOCKED for
 detailed_placement (the new cells moved by 0.5 um at most, no other cell
 moved), and flow/final.tcl fills the gaps again (172 fill cells). 47 nets
-lost their wires and were routed again. The detailed router needed four
-passes (157 violations after the first, none after the last), with no
-antenna violation.
+lost their wires and were routed again. The detailed router needed six
+passes (157, 36, 33, 1, 1 and then no violations), with no antenna
+violation.
 
 =============================== =================== ========================================
 Cell                            Kind                Connections
 =============================== =================== ========================================
 eco_retry_step_buffer           BUFx4_ASAP7_75t_L   retry step (net956) to eco_retry_step
-eco_window_next_0 to _14        AO21x1_ASAP7_75t_L  A1 eco_retry_step, A2 read bit 66 + bit,
-                                                    B frozen next state, Y the flop's D
+eco_window_gate_0 to _14        AO21x1_ASAP7_75t_L  A1 eco_retry_step, A2 read bit 66 + bit,
+                                                    B frozen next state, Y to the flop's D
+                                                    (net eco_window_next_0 to _14)
 =============================== =================== ========================================
 
 Cells added: these 16. Cells removed: none but fill. No gate became dead,
@@ -81,4 +82,67 @@ because each frozen next state still feeds its new gate. The spares stay
 tied for a later ECO. build/eco/build/frl_bank/eco_cells.txt lists each new
 cell with its place and nets, and the fill taken out.
 
-RESULTS_TABLE
+The first run of this fix named each new gate after its output net, which
+is legal in the database but not in Verilog. Every check that reads the
+netlist stopped at once::
+
+    ERROR equiv        0 of 1 items passed, 30 s
+            error run: yosys exited with 1: .../layout/final.v:50650: ERROR: Cannot add cell `\eco_window_next_0' because a signal with the same name was already created at .../layout/final.v:16183.7-16183.24!
+
+and the parasitics check missed 14 of those nets. Its timing was already
+clean (slack 36 of 36). The gates are now eco_window_gate_N.
+
+Results
+-------
+
+Figures of the frozen bank's whole sign-off run and of the ECO's (setup at
+SS and hold at FF, both modes, extracted parasitics):
+
+=========================== ================ ================
+Figure                      Frozen           ECO
+=========================== ================ ================
+Setup slack                 +3.7 ps          +3.5 ps
+Hold slack                  +6.2 ps          +6.7 ps
+Synthesised cells           14,188           14,165
+Cell area                   2,320.2 um2      2,321.6 um2
+Wire length                 128,446 um       128,660 um
+Power (estimate)            63.40 mW         63.40 mW
+Router violations           0                0
+Cells added, moved          none             16, none
+=========================== ================ ================
+
+The worst setup path is the frozen one in both runs (u_lane.stage_time[0]
+to u_lane.elapsed[25]), which the ECO does not touch, and it lost 0.2 ps. The flow's own report after fill
+reads +3.48 ps setup and +19.1 ps hold at SS.
+
+The whole sign-off run of signoff/frl_bank_eco.toml passed, with the frozen
+table kept to ports, pins, pin order, outline and placement::
+
+    PASS  frozen       5 of 5 items passed, 30 s
+    PASS  equiv        6 of 6 items passed, 66 s
+    PASS  slack        36 of 36 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS frl_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The goals are the limits file's outline and the ECO's own: at most 16 cells
+added and none moved. A first pass of the configuration also excepted the
+fill and the new cells under [frozen], and failed, because neither name
+matches a change (``2 frozen.except names that match no change``). The frozen
+check counts no fill cell as removed, since the new fill took the names of
+the old, and it does not hold added cells to the frozen placement.
+
+Not checked or left open
+------------------------
+
+- The passing run was made with ``--record``, which wrote 19 frl_bank_eco
+  rows into runs/signoff.csv. Those rows were taken out again and are not
+  part of this change, so the record check needs one run with ``--record``
+  when the ECO lands (the rows are kept in
+  build/eco/signoff/frl_bank_eco.record.csv).
+- The top was not rebuilt on the ECO's bank views, so frl_top's own ECO
+  sign-off and flat timing across both levels are still to run. Each of the
+  four bank copies at the top takes the same patched views.
+- eco/changed_cones.py was seen to fail on netlists whose registers differ;
+  no netlist with an undecided cone was at hand to try that branch.

@@ -56,3 +56,22 @@ frl_top,setup_slack_ns,-0.055379
 frl_top,synth_cells,13834
 frl_top,timed_endpoints,23680
 frl_top,wire_length_um,208360
+frl_bank_eco,bench_ack_lane_interval_cycles,8
+frl_bank_eco,bench_cycles,44355
+frl_bank_eco,bench_desc_per_kcycle,1000
+frl_bank_eco,bench_verdict_latency_cycles,14
+frl_bank_eco,bench_workload_end_ns,33091.9
+frl_bank_eco,bench_workload_start_ns,14212.9
+frl_bank_eco,cell_area_um2,2321.59
+frl_bank_eco,core_area_um2,8756.34
+frl_bank_eco,die_area_um2,9236.78
+frl_bank_eco,excepted_endpoints,352
+frl_bank_eco,exceptions,8
+frl_bank_eco,hold_slack_ns,0.006658
+frl_bank_eco,max_delays_ns,18.9434
+frl_bank_eco,period_ns,0.9434
+frl_bank_eco,power_mw,63.398
+frl_bank_eco,setup_slack_ns,0.003482
+frl_bank_eco,synth_cells,14165
+frl_bank_eco,timed_endpoints,12744
+frl_bank_eco,wire_length_um,128660

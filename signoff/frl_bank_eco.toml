@@ -10,13 +10,13 @@ odb = "build/eco/build/frl_bank/6_final.odb"
 gds = "build/eco/build/frl_bank/6_final.gds"
 
 # Against the frozen layout
-# The ECO adds 16 cells beside the changed flops, in gaps cut into the fill,
-# and moves no other cell. The fill is placed again around them.
+# The ECO adds 16 cells (eco_*) beside the changed flops, in gaps cut into
+# the fill, and moves no other cell. The fill placed again around them comes
+# back under the names it had, so no start cell counts as removed, and the
+# spares keep their ties: no exception is needed.
 [frozen]
 start = "build/eco/frozen/frl_bank.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*", "eco_*"]
-reason = "fill and decap cells are taken out around the added gates and the retry step's buffer (eco_*), and filled again after routing"
 
 [[goal]]
 figure = "cells_added"

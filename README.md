@@ -14,7 +14,12 @@ the bank partition (frl_bank), the ACK partition (frl_ack) and the top
 ![frl_top after routing](runs/frl_top_route.png)
 
 The bank partition is signed off: its whole sign-off run at a2e0b5c ended
-SIGNOFF PASS in both modes at SS, TT and FF. The ACK partition and the top
+SIGNOFF PASS in both modes at SS, TT and FF. The tarpit window ECO
+(eco/README.rst) was then made on the routed bank by `make eco-frl_bank`,
+with 15 AO21 and one buffer added beside the window registers, and its whole
+run against signoff/frl_bank_eco.toml, with the frozen layout's ports, pins,
+outline and placement kept, ended SIGNOFF PASS (setup +3.5 ps, hold +6.7 ps;
+runs/eco_bank.rst). The ACK partition and the top
 are not signed off yet. What is open is listed in signoff/pending with its
 figure, and runs/closure.rst records each class of failure of the first pass
 with its cause, its fix and the figures before and after.
@@ -50,8 +55,9 @@ with its cause, its fix and the figures before and after.
   flat timing misses by -141.7 ps (setup) and -153.0 ps (hold). A trial of
   the top with the routed bank's views and the ACK partition's views from
   global route gave -2.6 ps of setup and +8.8 ps of hold at global route.
-- The tarpit window ECO exists as patches with its bench, mutants and
-  coverage; its physical ECO on the routed bank is not signed off.
+- The top has not been signed off with the ECO'd bank (signoff/frl_top_eco.toml
+  is not written yet), and the hand-off and release 1.0 wait for the ACK
+  partition and the top.
 
 ## RTL freeze
 
