@@ -10,7 +10,9 @@ clock_tree_synthesis -dont_use_dummy_load -sink_clustering_enable -repair_clock_
 # beside them, over the 47 ps port skew bar. Each free port register more
 # than LIMIT from the port registers' mean arrival is moved to the tree net
 # nearby whose arrival at its pin is nearest the mean, the wire counted at
-# 0.3 ps/um as for the memories.
+# 0.3 ps/um as for the memories. Only nets within 80 um are taken: a trial
+# that took them from 150 um gave those registers 167 ps of clock slew at
+# TT, against the bar of 60 ps.
 proc clock_root_net {net} {
   for {set depth 0} {$depth < 400} {incr depth} {
     set driver ""
@@ -83,7 +85,7 @@ proc balance_port_registers {root limit} {
       lassign $candidate net driver
       lassign [iterm_centre $driver] x y
       set distance [microns [expr {abs($x - $x0) + abs($y - $y0)}]]
-      if {$distance > 150.0} {
+      if {$distance > 80.0} {
         continue
       }
       set driver_arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]

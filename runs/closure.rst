@@ -256,6 +256,19 @@ setup at grt       -58.2 ps                 -2.6 ps
 hold at grt        +7.6 ps                  +8.8 ps
 ================== ======================== ========================
 
-The trial's detailed route and its GDS were still running at the end of the
-round, so the via stacks' M6.W.2 and M7.W.2 markers are not yet checked on a
-GDS.
+The trial routed in 69 minutes to 0 violations (runs/frl_top_trial_route.png),
+and the flow's own report after fill, with extracted parasitics at SS and
+FF, read ``worst slack max 4.78`` and ``worst slack min 14.80``. It is a trial
+because its ACK views are not from a routed partition. Its partial sign-off
+run (slack, clocks, electrical, crossings) gave:
+
+- slack: every item passes, setup +4.8 ps at SS and hold +5.9 ps at FF, so
+  the pending row's -55.4 ps and -27.4 ps are gone on this trial;
+- clocks: port skew passes; clock slew fails, 167 ps at TT on ack_valid_reg
+  and 6 more pins, which balance_port_registers had moved to a tree net up
+  to 150 um away (now held to 80 um);
+- electrical: port buffers pass; 44 pins are over the slew bar, worst
+  place1150/Y at 0.393 ns at SS;
+- crossings: 20 scan inputs read as asynchronous, since the func
+  constraints leave their setup to shift mode; with a static entry for
+  scan_in in func mode, crossings passes 8 of 8.

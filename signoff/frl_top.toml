@@ -113,6 +113,17 @@ scheme = "qualified"
 from = ["u_node.request_write_reg", "u_node.request_address*", "u_node.request_data*", "u_node.acknowledge_data*"]
 reason = "held handshake data of the top ring node: the core side takes the request fields only after the request has passed its synchroniser, and the ring side takes the read data only after the acknowledge has"
 
+# Scan inputs in functional mode
+# The func constraints leave the scan paths' setup to shift mode, so the
+# scan inputs read as asynchronous there. scan_en is held at 0 in that
+# mode, no scan flop selects its SI pin, and the testbench checks that
+# scan_en stays low in every functional run.
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "scan inputs carry no data in functional mode, where scan_en is held at 0 by case analysis"
+
 # Tied ACK frame bits
 [[crossing]]
 scheme = "static"
