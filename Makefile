@@ -153,7 +153,9 @@ check-frl_bank: place-frl_bank
 SIGNOFF_THREADS := 7
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS :=
-signoff: signoff-frl_bank signoff-frl_ack signoff-frl_top abstract-frl_top checks
+# The ECO (eco/eco.mk) is built from the frozen levels and signed off after
+# them, with the project's own checks on its build.
+signoff: signoff-frl_bank signoff-frl_ack signoff-frl_top abstract-frl_top checks signoff-eco eco-checks
 
 # signoff_run NAME: the whole run, its printed lines kept in build/signoff/NAME.txt
 signoff_run = mkdir -p build/signoff; signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/$(1).toml \

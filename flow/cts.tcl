@@ -43,7 +43,11 @@ if {$design eq "frl_top"} {
 # spare. So each memory clock pin goes on the tree net, below the net it was
 # on, whose arrival at the pin is nearest to the earliest launching
 # register's clock less 10 ps, judged at the slow corner with the wire to the
-# pin counted at 0.3 ps/um. Only nets within 100 um of the pin are taken.
+# pin counted at 0.3 ps/um. Only nets within 64 um of the pin are taken: in
+# the ACK partition a 96 um wire to a header memory's clock pin, which sits
+# at the memory's corner beside its straps, detoured at global route to
+# 268 ps and 605 ps of slew, while the bank's wires of up to 63 um routed
+# as estimated.
 proc tree_source {net stop} {
   for {set depth 0} {$depth < 400} {incr depth} {
     if {[$net getName] eq $stop} {
@@ -125,7 +129,7 @@ foreach {iterm name} $memory_clocks {
     lassign $candidate net driver
     lassign [iterm_centre $driver] x y
     set distance [microns [expr {abs($x - $mx) + abs($y - $my)}]]
-    if {$distance > 100.0} {
+    if {$distance > 64.0} {
       continue
     }
     set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]

@@ -24,9 +24,16 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair against the routed estimates. Each repair reroutes only the nets it
-# touched
+# touched. The top's nets run between partitions, up to 200 um with four
+# loads, and a routed top read 0.393 ns of slew at SS with extracted
+# parasitics (req_data[50] into the four banks, 0.32 ns allowed) where this
+# repair had found nothing to mend, so the top repairs with a margin of 30%.
 global_route -start_incremental
-repair_design
+if {$design eq "frl_top"} {
+  repair_design -slew_margin 30
+} else {
+  repair_design
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 

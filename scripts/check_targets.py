@@ -88,8 +88,8 @@ def check_channels(design, masters, misses):
 
 
 # The ir check gives each rail an item drop/NET, whose text starts with the drop in percent
-def ir_drops(name, signoff, misses):
-    path = signoff / name / "report.json"
+def ir_drops(name, signoff, misses, run=None):
+    path = signoff / (run or name) / "report.json"
     if not misses.check(path.exists(), f"{name}: {path} not found"):
         return {}
     report = json.loads(path.read_text())
@@ -114,6 +114,8 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build"))
     parser.add_argument("--signoff", help="the whole sign-off runs, BUILD/signoff by default")
     parser.add_argument("--stage", default="6_final")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=RUN",
+                        help="read LEVEL's IR drop from the run RUN (frl_bank=frl_bank_eco), LEVEL's own by default")
     args = parser.parse_args()
     build = Path(args.build)
     signoff = Path(args.signoff) if args.signoff else build / "signoff"
@@ -121,6 +123,12 @@ def main():
     unknown = set(levels) - set(LEVELS)
     if unknown:
         sys.exit(f"check_targets: unknown levels {sorted(unknown)}")
+    runs = {}
+    for entry in args.run:
+        level, _, run = entry.partition("=")
+        if level not in LEVELS or not run:
+            sys.exit(f"check_targets: --run {entry} is not LEVEL=RUN with a level of {', '.join(LEVELS)}")
+        runs[level] = run
 
     lefs = sorted(PLATFORM.glob("lef/asap7sc7p5t_28_*_1x_220121a.lef")) + sorted(PLATFORM.glob("lef/fake*.lef"))
     if "frl_top" in levels:
@@ -162,7 +170,7 @@ def main():
             share = slvt / total if total else 1.0
             print(f"SLVT share {slvt:,} of {total:,} cells, {100 * share:.1f}% (at most {100 * MAX_SLVT:.0f}%)")
             misses.check(total and share <= MAX_SLVT, f"SLVT share {100 * share:.1f}% is over {100 * MAX_SLVT:.0f}%")
-        drops = {name: ir_drops(name, signoff, misses) for name in LEVELS}
+        drops = {name: ir_drops(name, signoff, misses, runs.get(name)) for name in LEVELS}
         for rail in RAILS:
             for name in LEVELS:
                 if rail in drops[name]:
