@@ -62,7 +62,18 @@ eco-bench     Runs ``signoff run ... --only lock,design,bench,mutants,coverage``
 eco-frl_bank  Resynthesises the patched bank, lists the cones that
               changed, patches a copy of the frozen routed bank and writes
               its hand-off views, all in build/eco/build/frl_bank
+eco-frl_top   Resynthesises the patched top, times the frozen routed top
+              against the ECO bank's views and writes the top's hand-off
+              views with the ECO bank's GDS, in build/eco/build/frl_top
+signoff-eco   The whole sign-off runs of signoff/frl_bank_eco.toml and
+              signoff/frl_top_eco.toml, in build/signoff/frl_bank_eco and
+              build/signoff/frl_top_eco
+eco-checks    Scan flush, four-state reset simulation (of the patched
+              RTL), flat timing and the target check on the ECO build
 ============= ===========================================================
+
+``make signoff`` runs signoff-eco and eco-checks after the frozen levels'
+runs and checks.
 
 ``ECO_PATCHES``, ``ECO_SRC``, ``ECO_LEVELS``, ``ECO_CHECKS`` and
 ``ECO_OUT`` can be set on the command line, for example to run the patched
@@ -140,7 +151,7 @@ the frozen case files under tests/cases of the project's root otherwise.
 .. code-block:: sh
 
    make eco-frl_bank
-   signoff run signoff/frl_bank_eco.toml -j 4 --out build/eco/signoff/frl_bank_eco
+   make signoff-frl_bank_eco    # the whole run, in build/signoff/frl_bank_eco
 
 Results
 -------
@@ -179,6 +190,28 @@ Bit 0 stuck at 0              tarpit_slots (the bank1 flow) and backpressure
 ============================= ===============================================
 
 The bank's physical ECO and its whole sign-off run are recorded in the run
-record Tarpit window ECO on the routed bank. Not run here: the top's ECO on
-the patched bank views, and the ACK partition's checks, whose RTL the ECO
-does not touch.
+record Tarpit window ECO on the routed bank. The ACK partition's checks are
+not run again, since the ECO does not touch its RTL or its layout.
+
+The top with the ECO bank
+-------------------------
+
+The ECO keeps the bank's pins and outline, so its LEF is the frozen bank's
+(eco-frl_top compares the two files and stops if they differ) and the top
+keeps its own placement, wires and netlist. eco/top_eco.tcl opens a copy of
+the frozen routed top (build/eco/build/frl_top/5_frozen.odb) with the frozen
+top's SPEF and the ECO bank's timing views, reports setup and hold at SS and
+FF in both modes, and stops on any miss, since the top would then need a
+repair of its own, which signoff/frl_top_eco.toml would have to list under
+its [frozen] exceptions. With no miss the database goes on unchanged, and
+flow/final.tcl writes the top's views again, its GDS taking in the ECO
+bank's. The ACK partition's views are read from the frozen build through a
+link, build/eco/build/frl_ack.
+
+signoff/frl_top_eco.toml keeps the top's ports, pins, pin order, outline,
+placement and netlist against the frozen top's database
+(build/eco/frozen/frl_top.odb), with no cell added or moved as goals, and
+points the bank macro at the ECO bank's views and its whole run. It shares
+everything else with signoff/frl_top.toml through
+signoff/frl_top_common.toml, as the two bank configurations share
+signoff/frl_bank_common.toml.
