@@ -27,10 +27,12 @@ report_worst_slack -min
 # touched. The top's nets run between partitions, up to 200 um with four
 # loads, and a routed top read 0.393 ns of slew at SS with extracted
 # parasitics (req_data[50] into the four banks, 0.32 ns allowed) where this
-# repair had found nothing to mend, so the top repairs with a margin of 30%.
+# repair had found nothing to mend, so the top repairs with a margin. At
+# 30% a routed trial still read 0.3236 ns on the scan enables of the
+# verdict queue's response gates, so the margin is 40%.
 global_route -start_incremental
 if {$design eq "frl_top"} {
-  repair_design -slew_margin 30
+  repair_design -slew_margin 40
 } else {
   repair_design
 }

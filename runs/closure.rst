@@ -272,3 +272,161 @@ run (slack, clocks, electrical, crossings) gave:
 - crossings: 20 scan inputs read as asynchronous, since the func
   constraints leave their setup to shift mode; with a static entry for
   scan_in in func mode, crossings passes 8 of 8.
+
+ACK memory clock pins
+---------------------
+
+The stopped global route of the rebuilt partition was read again, this time
+with the tree's database and a session of our own at FF. Its hold repair had
+started from ``-317.807 | u_first_memory.u_macro/addr_in[5]`` and stopped at
+``-258.021 | u_first_memory.u_macro/we_in`` (RSZ-0064), and the path to the
+memory showed why:
+
+    2   66.6   11.4   15.0  196.7 ^ delaybuf_30_clk_core/Y (BUFx12f_ASAP7_75t_L)
+             605.1  267.9  464.6 ^ u_first_memory.u_macro/clk (fakeram7_64x256)
+
+flow/cts.tcl hangs each memory clock pin on the tree net whose arrival suits
+it, and had taken a net 96 um away (``u_first_memory.u_macro/clk on
+delaynet_30_clk_core, 96.0 um away``). The header memories' clock pins sit at
+their north-west corners, beside the memories' own M5 straps, and the global
+route of that wire detoured: 268 ps and 605 ps of slew, where the placement
+estimate had 82 ps. The memory then took its clock 180 ps after the
+registers that launch its inputs, and hold repair could not follow. The
+choice of the cause in the earlier record (congestion of the gated clock
+nets) was wrong: the congestion came from the hold buffers that repair piled
+up at the memories. The bank's memory clock wires were at most 63 um long
+and routed as estimated, so nets are now taken only within 64 um of the pin.
+
+===================== ============================ ============================
+ACK, global route     nets within 100 um (7b885b3)  within 64 um (350c9e6)
+===================== ============================ ============================
+memory clock wires    96.0 and 92.4 um             34.4 and 47.0 um
+clock wire delay, FF  267.9 ps (605 ps slew)       40.4 and 47.4 ps
+hold at the memory    -176.4 ps (addr_in[5])        +61.6 and +25.6 ps (we_in)
+grt stage, setup      +5.2 ps                      +5.5 ps
+grt stage, hold       -258.0 ps, repair stopped    +10.0 ps, 281 hold buffers
+grt stage time        stopped after an hour        921 s
+===================== ============================ ============================
+
+The figures of the first two rows are from sessions of our own on the tree
+stage's database (global route, then ``report_checks`` at FF), the others
+from the grt stage's log. The tree stage now inserts 1,399 hold buffers
+(setup +3.9 ps, hold +10.0 ps).
+
+ACK routing demand
+------------------
+
+With the memory clocks fixed, the partition's global route ends clean and
+its repair closes (setup +5.5 ps, hold +10.0 ps at the grt stage), but the
+detailed router left ``Number of violations = 28295`` after its first pass,
+which took 62 minutes on 7 threads (the first pass of the first round left
+19,692). The bank's first pass leaves 3,397 and its route ends clean after
+the fourth. A global route of our own with ``-verbose`` on each level's grt
+database shows why:
+
+=================== ============== ==============
+Global route        frl_bank       frl_ack
+=================== ============== ==============
+usage, all layers   25.1%          49.2%
+usage M2 / M3       25.9% / 48.5%  50.2% / 61.7%
+usage M4 / M5 / M6  9.5 / 29.5 /   55.0 / 40.9 /
+                    1.2%           29.3%
+wire length         158 mm         599 mm
+core area           8,756 um2      16,800 um2 (about)
+overflow            none           none, after 26 extra iterations
+=================== ============== ==============
+
+The ACK partition carries twice the bank's wire for each um2. By net name,
+its global-route guides go 40% to the nets that repair and the port buffers
+drive (long nets that were buffered, among them the job bus into the 64
+entries), 39% to the synthesised logic and 14% to the trees below the job
+entries' split clock gates (896 leaf nets, routed on M4 to M6 down to every
+gated flop). A trial that took the guides off M2 and M3 (adjustments of 0.5
+on M2, 0.4 on M3 and 0.15 on M4 to M6) moved 28% of the M2 demand and 18% of
+the M3 demand up with no overflow, but the grt stage then ended at -56.4 ps
+of setup and -24.3 ps of hold after repair (the longer via stacks), so it
+was not taken.
+
+Top clock sinks
+---------------
+
+The top trial failed clock slew on the registers that balance_port_registers
+had hung straight on a leaf net up to 150 um away (167 ps at TT). A session
+of our own on the trial's tree stage read the same registers at 189 ps with
+placement parasitics (167 ps extracted), so the tree stage's estimate is
+enough to judge the tree. It also showed a second kind: the top has only
+265 free registers, spread over the die, and the tree builder leaves some of
+them far from their leaf buffer (``job_valid_reg`` 94 um from
+clkbuf_leaf_21, 129 ps at TT). Holding the moves to 80 um was not enough,
+and the steps tried on the trial's placement, each at the tree stage, were:
+
+================================================== =========== ================
+Top tree, trial placement                          worst clock late port
+                                                   slew, TT    registers, SS
+================================================== =========== ================
+tree builder alone                                 141 ps      +48 ps
+moved registers straight on a leaf (trial)         189 ps      within the bar
+one buffer at the registers, estimate alone        157 ps (A)  +56 ps
+smaller clusters (-sink_clustering_max_diameter)   not read    +80 to +130 ps
+driver at the tap, buffer at the registers, best   55 ps       +27 ps (SS),
+of 12 measured taps                                            +31 ps (FF)
+================================================== =========== ================
+
+flow/top_clock.tcl now moves each free port register more than 30 ps from
+the port registers' mean, and each free register more than 40 um from its
+leaf buffer, onto a pair of buffers: a BUFx12f driver at a tap of the tree
+and a BUFx8 at the registers' centre. The estimate that ranks the taps
+leaves out the slew at the tap (correcting from it swung by 50 ps from
+round to round), so each group tries the twelve best-ranked taps and a
+repeater on its own net, and keeps the tap whose measured arrival is
+nearest its target; a group that no tap improves goes back where the tree
+builder left it. The port skew bar is 5% of the period (47.2 ps) from the
+mean.
+
+The trial top was then rebuilt from its placement with this tree and the
+top's repair margin of 30% at global route, and routed (0 violations after
+the sixth of the router's stubborn-tile passes; runs/frl_top_trial2_route.png).
+The flow's own report after fill, at SS and FF with extracted parasitics,
+read ``worst slack max 4.02`` and ``worst slack min 11.43``. Its partial
+sign-off run (slack, clocks, electrical) gave:
+
+- slack: every item passes, setup +1.9 ps at SS and hold +3.9 ps at FF;
+- clocks: every item passes, port skew and clock slew at every corner;
+- electrical: port buffers pass; 5 pins are over the slew bar, the scan
+  enables of the verdict queue's response gates
+  (``u_verdict_queue.entries[12].u_response_gate.gate_cell/SE 0.3236 ns (at
+  most 0.32)``), driven by a BUFx2 of repair's fanout tree. The top's margin
+  at global route is now 40%; that trial is running at this record.
+
+It is still a trial, because its ACK views come from the partition's global
+route (7b885b3), not from a routed partition.
+
+Clean make signoff
+------------------
+
+``make -k -j3 signoff SIGNOFF_ARGS=--record`` was started at 07:49 UTC on a
+fresh clone of 350c9e6 with an empty build folder. At this record:
+
+================================ ==========================================
+Step                             Result
+================================ ==========================================
+frl_bank, synthesis to views     about 25 minutes (route 803 s); 6_final.odb,
+                                 netlist, tree and grt databases
+                                 bit-identical to the bank of record
+                                 (a2e0b5c)
+frl_bank whole run               SIGNOFF PASS (28 passed), setup +3.7 ps,
+                                 hold +6.2 ps
+bank ECO (eco-frl_bank)          1,604 s; database, netlist and
+                                 eco_cells.txt bit-identical to the ECO of
+                                 record
+frl_bank_eco whole run           SIGNOFF PASS (29 passed), setup +3.5 ps,
+                                 hold +6.7 ps
+own checks without the top       reset simulation and its case, latency and
+                                 its case, broken scan chain case: pass
+frl_ack                          place 917 s, tree 210 s, grt 1,127 s;
+                                 detailed route 28,295 violations after the
+                                 first pass (as in the experiment build),
+                                 6,267 after the second, still routing
+frl_top, top ECO, checks on the  wait for the ACK partition
+top
+================================ ==========================================

@@ -18,9 +18,14 @@ bank sign-off        bcf6c36 signoff   +5.8   0      +6.6    0        7,315  4,9
 ack sign-off         e9eaf3a signoff   -68.5  -5,070 -47.7   15,867   9,702  10,715   First pass to GDS
 top sign-off         e9eaf3a signoff   -55.4  -209   -27.4   0        24,713 57,889   First pass to GDS
 bank sign-off        a2e0b5c signoff   +3.7   0      +6.2    0        0      4,950    Closure
-ack tree, gates      290d732 cts       +3.2   0      +9.8                            Closure
-ack tree, chains     7b885b3 cts       +6.2   0      +9.2                   10,033   Closure
-top trial            290d732 grt       -2.6   -2.6   +8.8                   58,292   Closure
+ack tree, gates      290d732 cts       +3.2   0      +9.8                             Closure
+ack tree, chains     7b885b3 cts       +6.2   0      +9.2                    10,033   Closure
+top trial            290d732 grt       -2.6   -2.6   +8.8                    58,292   Closure
+ack grt, mem clocks  350c9e6 grt       +5.5   0      +10.0   none            10,050   Closure
+ack route, clean     350c9e6 route                           6,267                    Closure
+top trial, new tree  350c9e6 route     +1.9   0      +3.9    0               58,294   Closure
+bank, clean signoff  350c9e6 signoff   +3.7   0      +6.2    0        0      4,950    Closure
+bank ECO, clean      350c9e6 signoff   +3.5   0      +6.7    0        0      4,952    Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells

@@ -14,23 +14,28 @@ the bank partition (frl_bank), the ACK partition (frl_ack) and the top
 ![frl_top after routing](runs/frl_top_route.png)
 
 The bank partition is signed off: its whole sign-off run at a2e0b5c ended
-SIGNOFF PASS in both modes at SS, TT and FF. The tarpit window ECO
-(eco/README.rst) was then made on the routed bank by `make eco-frl_bank`,
-with 15 AO21 and one buffer added beside the window registers, and its whole
-run against signoff/frl_bank_eco.toml, with the frozen layout's ports, pins,
-outline and placement kept, ended SIGNOFF PASS (setup +3.5 ps, hold +6.7 ps;
-runs/eco_bank.rst). The ACK partition and the top
-are not signed off yet. What is open is listed in signoff/pending with its
-figure, and runs/closure.rst records each class of failure of the first pass
-with its cause, its fix and the figures before and after.
+SIGNOFF PASS in both modes at SS, TT and FF, and a `make signoff` from a
+fresh clone of 350c9e6 with an empty build folder rebuilt it bit for bit and
+passed again. The tarpit window ECO (eco/README.rst) was then made on the
+routed bank by `make eco-frl_bank`, with 15 AO21 and one buffer added beside
+the window registers, and its whole run against signoff/frl_bank_eco.toml,
+with the frozen layout's ports, pins, outline and placement kept, ended
+SIGNOFF PASS (setup +3.5 ps, hold +6.7 ps; runs/eco_bank.rst), again bit for
+bit in the clean run. The ACK partition and the top are not signed off: the
+ACK partition's detailed route does not yet converge in the time of a
+session (its global route fills twice the bank's share of the routing
+resources), and the top waits for its routed views. What is open is listed
+in signoff/pending with its figure, and runs/closure.rst records each class
+of failure of the first pass with its cause, its fix and the figures before
+and after.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core at 943.4 ps, setup at SS | no violation | bank +3.7 ps; ACK +6.2 ps after the tree; top -55.4 ps | bank whole run a2e0b5c; ACK 3_cts report of the chains-by-gate build (runs/closure.rst); top whole run e9eaf3a |
-| Hold at FF | no violation | bank +6.2 ps; ACK +9.2 ps after the tree; top -27.4 ps | same runs |
-| ACK hold buffers | fewer than 2,000 | 560 after the tree (11,400 in the first pass) | chains-by-gate build |
+| clk_core at 943.4 ps, setup at SS | no violation | bank +3.7 ps (ECO +3.5 ps); ACK +5.5 ps at global route; top trial +1.9 ps, top of record -55.4 ps | bank and bank ECO whole runs, clean make signoff at 350c9e6; ACK grt stage at 350c9e6; top trial's partial run at 350c9e6's flow (runs/closure.rst); top whole run e9eaf3a |
+| Hold at FF | no violation | bank +6.2 ps (ECO +6.7 ps); ACK +10.0 ps at global route; top trial +3.9 ps, top of record -27.4 ps | same runs |
+| ACK hold buffers | fewer than 2,000 | 1,399 after the tree and 281 at global route (11,400 in the first pass) | ACK at 350c9e6 |
 | Flat timing, both levels, extracted parasitics | no violation | setup -141.7 ps, hold -153.0 ps (SS func) | scripts/flat_timing.py on the e9eaf3a build, not rerun |
 | Descriptors per 1,000 cycles | at least 1000 | 1000 | bench workload, bank whole run a2e0b5c |
 | Descriptor-to-verdict latency | at most 16 cycles | 14 for all 500 descriptors of pass, drop and tarpit traffic | scripts/latency.py, CI at 290d732 |
@@ -45,19 +50,31 @@ with its cause, its fix and the figures before and after.
 
 ## Known misses
 
-- The ACK partition has not been routed with the fixes of this round: its
-  clock gates are split by place in LVT, its job port is registered and its
-  scan chains keep each split gate's flops together, which left 560 hold
-  buffers after the tree (11,400 in the first pass) and closed setup there, but its
-  detailed route, GDS and whole sign-off run are still to come.
-- The top has not been rebuilt against the routed partitions' views. Its
-  last whole run (e9eaf3a) misses setup, hold, port skew and clock slew, and
-  flat timing misses by -141.7 ps (setup) and -153.0 ps (hold). A trial of
-  the top with the routed bank's views and the ACK partition's views from
-  global route gave -2.6 ps of setup and +8.8 ps of hold at global route.
-- The top has not been signed off with the ECO'd bank (signoff/frl_top_eco.toml
-  is not written yet), and the hand-off and release 1.0 wait for the ACK
-  partition and the top.
+- The ACK partition is not routed. With its clock gates split in LVT, its
+  job port registered, its chains kept by gate and its memory clocks held
+  to 64 um, it closes timing at global route (setup +5.5 ps, hold +10.0 ps),
+  but its detailed route left 28,295 violations after the first pass (62
+  minutes on 7 threads) and 6,267 after the second (about 1 h 45 min). Its
+  global route fills 49% of the resources against the bank's 25%, 599 mm of
+  wire in 17,400 um2 (runs/closure.rst, ACK routing demand). Taking the
+  guides off M2 and M3 relieved them but cost 56 ps of setup, and was not
+  taken. The clean make signoff at 350c9e6 is still routing it.
+- The top of record is the first pass's (e9eaf3a). A trial top with this
+  round's flow, the routed bank's views and ACK views from global route
+  passed slack (+1.9 ps, +3.9 ps) and clocks (port skew, clock slew) and
+  missed the slew bar on 5 scan enable pins (0.3236 ns against 0.32 ns);
+  the top's repair margin is now 40% and that trial was still running.
+  Flat timing, the top's drc and lvs (with the via arrays of the top grid),
+  the top with the ECO bank (signoff/frl_top_eco.toml, make eco-frl_top),
+  the hand-off of complete views and release 1.0 wait for the routed ACK
+  partition.
+- Repeated code that the duplicates tool finds and that is not yet shared:
+  the timing report block of flow/cts.tcl, grt.tcl and final.tcl, the
+  router block of eco/bank_eco.tcl and flow/route.tcl, the tree net search
+  of flow/top_clock.tcl and flow/cts.tcl, and the clock and reset block of
+  the latency bench and the main bench. Sharing the flow's blocks through
+  flow/platform.tcl reruns every stage of every level, so it waits for a
+  round that rebuilds them anyway.
 
 ## RTL freeze
 
@@ -145,4 +162,5 @@ to the floorplan and scan targets with `scripts/check_floorplan.py`, and runs
 the four-state reset simulation, the latency check and the target check's
 bad case. `.ci/run` calls it on a clean checkout. `make -k signoff` is the
 full build and sign-off (see Flow); it takes about three hours on 15 cores
-and runs outside CI.
+and runs outside CI. It builds and signs off the ECO (signoff-eco,
+eco-checks) after the frozen levels.
