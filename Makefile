@@ -17,7 +17,7 @@ STAGE := $(PYTHON) scripts/stage.py
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 stage_env = env DESIGN=$(1) BUILD=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) TMPDIR=/tmp
 
-.PHONY: test lint libs check-frl_bank $(foreach level,$(LEVELS),synth-$(level) synth-timing-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) final-$(level) bench-$(level) early-$(level) abstract-$(level))
+.PHONY: test lint libs check-frl_bank $(foreach level,$(LEVELS),synth-$(level) synth-timing-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) repair-$(level) final-$(level) bench-$(level) early-$(level) abstract-$(level))
 .DELETE_ON_ERROR:
 
 # Continuous integration
@@ -104,12 +104,16 @@ $(foreach level,$(LEVELS),cts-$(level)): cts-%: place-%
 $(foreach level,$(LEVELS),grt-$(level)): grt-%: cts-%
 	@$(call late_stage,$*,grt,build/$*/3_cts.odb,build/$*/4_grt.odb)
 
-# Detailed route, on more threads: the router scales with them
+# Detailed route, on more threads: the router scales with them. The ACK
+# partition's route took 5 h 47 min on 7 threads, so it takes 10. The count
+# is pinned for each level, since the router repeats exactly only at a
+# fixed count.
 ROUTE_THREADS := 7
+route_threads = $(if $(filter frl_ack,$(1)),10,$(ROUTE_THREADS))
 $(foreach level,$(LEVELS),route-$(level)): route-%: grt-%
 	@$(STAGE) --stamp build/$*/route.stamp --log build/$*/route.log \
 	  --inputs build/$*/4_grt.odb flow/route.tcl $(PHYSICAL_INPUTS) $(call level_inputs,$*) --outputs build/$*/5_route.odb \
-	  -- $(call stage_env,$*) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl
+	  -- $(call stage_env,$*) openroad -no_init -no_splash -exit -threads $(call route_threads,$*) flow/route.tcl
 
 # Final database and hand-off views: netlist, SPEF, SDC of both modes and
 # GDS. The top's GDS takes in the partitions'.
@@ -117,8 +121,15 @@ FINAL_OUTPUTS = $(foreach file,6_final.odb 6_final.v $(1).spef 6_final.func.sdc 
 PARTITION_GDS := build/frl_bank/6_final.gds build/frl_ack/6_final.gds
 final-frl_top: $(foreach partition,frl_bank frl_ack,final-$(partition))
 
-$(foreach level,$(LEVELS),final-$(level)): final-%: route-%
-	@$(call physical_stage,$*,final,build/$*/5_route.odb,$(call FINAL_OUTPUTS,$*),$(call CONSTRAINTS,$*) flow/layout_image.py $(if $(filter frl_top,$*),$(ABSTRACTS) $(PARTITION_GDS)))
+# Repair on the routed database with its extracted parasitics, where timing
+# or slew misses; otherwise the routed database passes on unchanged
+$(foreach level,$(LEVELS),repair-$(level)): repair-%: route-%
+	@$(STAGE) --stamp build/$*/repair.stamp --log build/$*/repair.log \
+	  --inputs build/$*/5_route.odb flow/repair.tcl $(PHYSICAL_INPUTS) $(call level_inputs,$*) $(call CONSTRAINTS,$*) --outputs build/$*/5_repair.odb \
+	  -- $(call stage_env,$*) CORNERS="ss ff" openroad -no_init -no_splash -exit -threads $(call route_threads,$*) flow/repair.tcl
+
+$(foreach level,$(LEVELS),final-$(level)): final-%: repair-%
+	@$(call physical_stage,$*,final,build/$*/5_repair.odb,$(call FINAL_OUTPUTS,$*),$(call CONSTRAINTS,$*) flow/layout_image.py $(if $(filter frl_top,$*),$(ABSTRACTS) $(PARTITION_GDS)))
 
 # Views of a level: LEF, and Liberty of the routed level with its extracted
 # parasitics, one session a corner. The top uses the partitions'; the

@@ -89,7 +89,7 @@ eco-frl_bank: eco-src libs abstract-frl_bank
 	@$(STAGE) --stamp $(ECO_BANK)/final.stamp --log $(ECO_BANK)/final.log \
 	  --inputs $(ECO_BANK)/5_route.odb flow/final.tcl flow/platform.tcl flow/layout_image.py $(call CONSTRAINTS,frl_bank) \
 	  --outputs $(ECO_VIEWS) \
-	  -- $(ECO_STAGE_ENV) $(ECO_OPENROAD) flow/final.tcl
+	  -- $(ECO_STAGE_ENV) ROUTED=5_route $(ECO_OPENROAD) flow/final.tcl
 	@$(STAGE) --stamp $(ECO_BANK)/abstract.stamp --log $(ECO_BANK)/abstract.log \
 	  --inputs $(ECO_BANK)/6_final.odb $(ECO_BANK)/frl_bank.spef flow/abstract.tcl flow/platform.tcl $(call CONSTRAINTS,frl_bank) \
 	  --outputs $(foreach file,lef ss.lib tt.lib ff.lib,$(ECO_BANK)/frl_bank.$(file)) \
@@ -111,10 +111,10 @@ ECO_TOP_VIEWS := $(foreach file,6_final.odb 6_final.v frl_top.spef 6_final.func.
 
 eco-frl_top: eco-frl_bank abstract-frl_top abstract-frl_ack
 	mkdir -p $(ECO_TOP) $(ECO_DIR)/frozen
-	ln -sfn ../../../frl_ack $(ECO_DIR)/build/frl_ack
+	ln -sfn ../../frl_ack $(ECO_DIR)/build/frl_ack
 	cmp -s build/frl_bank/frl_bank.lef $(ECO_BANK)/frl_bank.lef || { echo "eco-frl_top: the ECO bank's LEF differs from the frozen bank's"; exit 1; }
 	cmp -s build/frl_top/6_final.odb $(ECO_DIR)/frozen/frl_top.odb || cp build/frl_top/6_final.odb $(ECO_DIR)/frozen/frl_top.odb
-	cmp -s build/frl_top/5_route.odb $(ECO_TOP)/5_frozen.odb || cp build/frl_top/5_route.odb $(ECO_TOP)/5_frozen.odb
+	cmp -s build/frl_top/5_repair.odb $(ECO_TOP)/5_frozen.odb || cp build/frl_top/5_repair.odb $(ECO_TOP)/5_frozen.odb
 	cmp -s build/frl_top/frl_top.spef $(ECO_TOP)/frozen.spef || cp build/frl_top/frl_top.spef $(ECO_TOP)/frozen.spef
 	@$(STAGE) --stamp $(ECO_TOP)/synth.stamp --log $(ECO_TOP)/synth.log \
 	  --inputs $$(ls $(ECO_SRC)/rtl/*.sv) $(ECO_SRC)/flow/synth.tcl $(ECO_SRC)/flow/synth_carry.v $(ECO_SRC)/constraints/frl_common.sdc \
@@ -129,7 +129,7 @@ eco-frl_top: eco-frl_bank abstract-frl_top abstract-frl_ack
 	  --inputs $(ECO_TOP)/5_route.odb $(ECO_BANK_VIEWS) build/frl_ack/frl_ack.lef build/frl_ack/6_final.gds \
 	  flow/final.tcl flow/platform.tcl flow/layout_image.py $(call CONSTRAINTS,frl_top) \
 	  --outputs $(ECO_TOP_VIEWS) \
-	  -- $(ECO_TOP_ENV) $(ECO_OPENROAD) flow/final.tcl
+	  -- $(ECO_TOP_ENV) ROUTED=5_route $(ECO_OPENROAD) flow/final.tcl
 	@$(STAGE) --stamp $(ECO_TOP)/abstract.stamp --log $(ECO_TOP)/abstract.log \
 	  --inputs $(ECO_TOP)/6_final.odb $(ECO_TOP)/frl_top.spef flow/abstract.tcl flow/platform.tcl $(call CONSTRAINTS,frl_top) \
 	  --outputs $(foreach file,lef ss.lib tt.lib ff.lib,$(ECO_TOP)/frl_top.$(file)) \
@@ -166,7 +166,7 @@ eco-reset-x: eco-src
 
 eco-flat-timing: eco-frl_top
 	$(PYTHON) scripts/flat_timing.py --netlist $(ECO_DIR)/build/NAME/6_final.v \
-	  --spef $(ECO_DIR)/build/NAME/NAME.spef --out $(ECO_DIR)/flat
+	  --spef $(ECO_DIR)/build/NAME/NAME.spef --sdc $(ECO_DIR)/build/frl_top/6_final.MODE.sdc --out $(ECO_DIR)/flat
 
 eco-check-targets: signoff-eco
 	$(PYTHON) scripts/check_targets.py --build $(ECO_DIR)/build --signoff build/signoff \

@@ -3,7 +3,9 @@
 
 source [file join [file dirname [info script]] platform.tcl]
 
-open_stage 5_route
+# The routed database after its repair, or, for an ECO, the one that the
+# ECO routed (ROUTED)
+open_stage [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "5_repair"}]
 set block [ord::get_db_block]
 if {![design_is_routed]} {
   error "the design has unrouted nets"

@@ -49,17 +49,25 @@ set margin [expr {($design eq "frl_top" ? 8 : 4) * $row_height}]
 # 151.2 um) with room for the ring band and halos, and gives a die of
 # about 2:1 with the north strip.
 set partition_core_height [to_rows 168.0]
+
+# The outline is frozen. The first pass sized each partition's core for a
+# utilisation of its synthesised area (54% for the bank, 52% for the ACK
+# partition), which gave 964 and 1,854 sites of width; the die area goals of
+# the specification's limits restate those outlines (9,237 and 17,425 um2).
+# A later netlist keeps the width, and the utilisation that it gives is
+# reported. Sized afresh, the ACK partition's larger netlist after the job
+# port was registered took 13 sites more and broke its goal.
+set frozen_core_sites [dict create frl_bank 964 frl_ack 1854]
 set target_utilisation [dict create frl_bank 0.54 frl_ack 0.52]
 
 if {$design in $partitions} {
-  set utilisation [dict get $target_utilisation $design]
-  set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-  set core_width [to_sites [expr {$core_area / $partition_core_height}]]
+  set core_width [expr {[dict get $frozen_core_sites $design] * $site_width}]
   set core_height $partition_core_height
   set die_width [expr {$core_width + 2 * $margin}]
   set die_height [expr {$core_height + 2 * $margin}]
-  puts [format "floorplan: %s core %.3f x %.3f um (%.1f um2 at %.0f%%)" \
-    $design $core_width $core_height $core_area [expr {100 * $utilisation}]]
+  set utilisation [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  puts [format "floorplan: %s core %.3f x %.3f um, die %.1f um2, synthesised cells and macros at %.1f%%" \
+    $design $core_width $core_height [expr {$die_width * $die_height}] [expr {100 * $utilisation}]]
 } else {
   # Partition sizes from their abstracts, west to east in the row
   set row_width 0.0

@@ -29,10 +29,16 @@ report_worst_slack -min
 # parasitics (req_data[50] into the four banks, 0.32 ns allowed) where this
 # repair had found nothing to mend, so the top repairs with a margin. At
 # 30% a routed trial still read 0.3236 ns on the scan enables of the
-# verdict queue's response gates, so the margin is 40%.
+# verdict queue's response gates, so the margin is 40%. The ACK partition's
+# routed nets run longer than their estimates where the router detours
+# round its crowded west half: with no margin, its first routed run read
+# 0.356 ns at SS on 20 pins, so it repairs with a margin of 20%. The bank
+# passes without one.
 global_route -start_incremental
 if {$design eq "frl_top"} {
   repair_design -slew_margin 40
+} elseif {$design eq "frl_ack"} {
+  repair_design -slew_margin 20
 } else {
   repair_design
 }
@@ -40,9 +46,17 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
+# The ACK partition's data paths read about 6% slower once routed than at
+# global route: its first routed run went from +5.5 ps here to -35.4 ps at
+# SS, on the job selection's buffer trees across the partition
+# (u_jobs.select[0] to second_write_data[56]: 796 ps of data path at global
+# route, 845 ps routed, with the clocks within 3 ps). The bank's routed slack
+# matched its global route within 0.5 ps. The ACK partition therefore
+# repairs setup here with a margin of 45 ps.
+set setup_margin [expr {$design eq "frl_ack" ? 45 : 5}]
 if {$design in $partitions} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin 10
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion

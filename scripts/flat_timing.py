@@ -102,7 +102,8 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=["func", "shift"])
     parser.add_argument("--netlist", default="build/NAME/6_final.v", help="netlist of each level, NAME for the level")
     parser.add_argument("--spef", default="build/NAME/NAME.CORNER.spef", help="parasitics of each level and corner")
-    parser.add_argument("--sdc", default="constraints/frl_top.MODE.sdc", help="the top's constraints of each mode")
+    parser.add_argument("--sdc", default="build/frl_top/6_final.MODE.sdc",
+                        help="the top's constraints of each mode as its final stage wrote them, MODE for the mode")
     parser.add_argument("--out", default="build/flat", help="folder of the session logs")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=float, default=3600, help="seconds a session may take")

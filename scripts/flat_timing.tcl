@@ -10,7 +10,7 @@ if {$corner ni {ss ff} || $mode ni {func shift}} {
 # NAME, CORNER and MODE in a pattern stand for the level, the corner and the mode.
 set netlist_pattern [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/NAME/6_final.v"}]
 set spef_pattern [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "build/NAME/NAME.CORNER.spef"}]
-set sdc_pattern [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/frl_top.MODE.sdc"}]
+set sdc_pattern [expr {[info exists ::env(SDC)] ? $::env(SDC) : "build/frl_top/6_final.MODE.sdc"}]
 
 proc level_file {pattern level} {
   set path [string map [list NAME $level CORNER $::corner MODE $::mode] $pattern]
@@ -51,7 +51,14 @@ foreach {instance level} $partitions {
 
 # Constraints
 # The top's SDC takes its port budgets from the mean arrival of the built
-# clock tree.
+# clock tree, through the register nearest that mean. The constraints read
+# here are those that the top's final stage wrote, which name the register
+# that the top's own session chose. The source constraints, read in the flat
+# netlist, would take the mean over every partition register as well and
+# move every port budget with it: in a trial the flat session's reference
+# sat at 456 ps at SS, 126 ps ahead of the descriptor port registers, and
+# flat timing missed hold there by 22.8 ps, which the top's own run passes.
+# With the written constraints the same trial's port paths passed.
 set ::clock_tree_built 1
 read_sdc [level_file $sdc_pattern frl_top]
 set_propagated_clock [all_clocks]
