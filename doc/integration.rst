@@ -236,52 +236,53 @@ two levels add, so the limit is shared out as 2.0% at the top and 1.0%
 inside each partition. The analysis assumes 4 mW for every memory macro,
 because the models carry no power, so every figure below is an estimate.
 
-========= ============ ============ ============================ ====================
+========= ============ ============ ============================ =========================
 Level     VDD          VSS          Worst at                     Run
-========= ============ ============ ============================ ====================
-frl_bank  1.98%        2.21%        u_profile.u_macro            whole run at bcf6c36
-frl_ack   0.23%        0.24%        u_second_memory.u_macro      whole run at e9eaf3a
-frl_top   0.68%        0.45%        over u_bank2 (VDD), u_bank0  whole run at e9eaf3a
-                                    (VSS)
-========= ============ ============ ============================ ====================
+========= ============ ============ ============================ =========================
+frl_bank  0.79%        0.80%        u_profile.u_macro            clean make signoff at
+                                                                 350c9e6
+frl_ack   0.20%        0.19%        hold8157 (VDD),              clean make signoff at
+                                    delaybuf_30_clk_core (VSS)   350c9e6
+frl_top   0.91%        0.74%        over u_bank2 (VDD), u_bank0  top trial 3 (e344128's
+                                    (VSS)                        flow)
+========= ============ ============ ============================ =========================
 
-The worst drops of a bank and of the top, added, come to an estimated 2.66%
-on either rail. That is inside the 3%, but the bank alone is over its 1.0%
-share.
+The worst drops of a bank and of the top, added, come to an estimated 1.71%
+on VDD and 1.54% on VSS, inside the 3%, and each level is inside its share.
 
 Sign-off status
 ---------------
 
-The block is not signed off. The last whole sign-off run of each level ended
-SIGNOFF FAIL, and signoff/pending lists every open item with its figure:
+The block is not signed off. signoff/pending lists every open item with
+its figure. The latest whole runs:
 
 ========= ============================ ===========================================
-Level     Run                          Open
+Level     Run                          Verdict and open items
 ========= ============================ ===========================================
-frl_bank  whole run at bcf6c36         ir, drc, lvs, electrical
-frl_ack   whole run at e9eaf3a         slack, clocks, routing, drc, lvs,
-                                       electrical, structure
-frl_top   whole run at e9eaf3a         slack, clocks, electrical, crossings, lvs,
-                                       drc, levels
+frl_bank  clean make signoff, 350c9e6  SIGNOFF PASS
+frl_ack   clean make signoff, 350c9e6  SIGNOFF FAIL: slack (setup -35.4 ps),
+                                       electrical (20 pins over the slew bar),
+                                       goals (die 17,544 um2, outline since
+                                       fixed at the frozen width)
+frl_top   trial 3 on the clean run's   SIGNOFF FAIL: goals (die 77,671 um2, from
+          partitions                   the ACK outline), levels (the ACK run),
+                                       record; slack, clocks, electrical, lvs,
+                                       drc and ir pass
 ========= ============================ ===========================================
 
 ================================ ========= ========= =========
 Figure                           frl_bank  frl_ack   frl_top
 ================================ ========= ========= =========
-Setup WNS at SS, both modes      +5.8 ps   -68.5 ps  -55.4 ps
-Hold WNS at FF, both modes       +6.6 ps   -47.7 ps  -27.4 ps
-Detailed route violations        0         15,867    0
+Setup WNS at SS, both modes      +3.7 ps   -35.4 ps  +3.0 ps
+Hold WNS at FF, both modes       +6.2 ps   +7.2 ps   +2.1 ps
+Detailed route violations        0         0         0
 ================================ ========= ========= =========
 
-Flat timing of the routed levels with extracted parasitics (the e9eaf3a
-build) misses setup by 141.7 ps and hold by 153.0 ps at SS in the
-functional mode. The bench, coverage, mutant, design and constraint checks
-passed at every level. The GDS of every level lacks shapes of its routed
-database (15,148 in a bank), so DRC and LVS are open everywhere. The ACK
-partition's route was stopped after the router's first pass.
+Flat timing of top trial 3 with its partitions' netlists and extracted
+parasitics misses setup by 30.5 ps at SS in the functional mode, on the
+ACK partition's own path; hold passes at SS and FF in both modes. Scan
+flush passes on all 30 chains of the same build.
 
-Two parts of the hand-off are not written yet. The flow writes no LEF and no
-Liberty view of frl_top, so ``make handoff`` stops on frl_top.lef and its
-three timing views, and the chip has no figure for the clock insertion delay
-at the top's clock pins until it does. The ECO has not been built, so there
-is no ECO set.
+The ECO bank is SIGNOFF PASS (clean make signoff at 350c9e6). The top with
+the ECO bank and the hand-off of complete views wait for the ACK partition
+routed at its frozen outline.

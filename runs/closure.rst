@@ -424,9 +424,140 @@ frl_bank_eco whole run           SIGNOFF PASS (29 passed), setup +3.5 ps,
 own checks without the top       reset simulation and its case, latency and
                                  its case, broken scan chain case: pass
 frl_ack                          place 917 s, tree 210 s, grt 1,127 s;
-                                 detailed route 28,295 violations after the
-                                 first pass (as in the experiment build),
-                                 6,267 after the second, still routing
-frl_top, top ECO, checks on the  wait for the ACK partition
-top
+                                 detailed route to 0 violations in 5 h 47
+                                 min on 7 threads (28,295, 6,267, 4,641,
+                                 379, 70, 12, 11, 11, 8 and 0 after its ten
+                                 passes; 19.6 GB at most)
+frl_ack whole run                SIGNOFF FAIL (21 passed): slack, electrical
+                                 and goals miss (next section); routing,
+                                 drc, lvs and clocks failed only on their
+                                 stale pending rows
+frl_top, top ECO, checks on the  the session ended with the top's global
+top                              route; run again by hand (next section)
 ================================ ==========================================
+
+The run was not resumed as a whole, since the ACK partition's outline had
+to change (next section).
+
+ACK partition routed; its outline, route and repair
+---------------------------------------------------
+
+The clean make signoff (350c9e6) routed the ACK partition to 0 violations
+(runs/frl_ack_route.png: the whole partition is now used, the south corner
+too). Its whole run, in the same build, read:
+
+================ ===========================================================
+Check            Result
+================ ===========================================================
+slack            setup -35.4 ps at SS func (51 of 25,140 endpoints, TNS
+                 -612.6 ps), u_jobs.select[0]_reg/QN to
+                 second_write_data[56]_reg/D; hold +7.2 ps
+electrical       slew over 0.32 ns on 20 pins at SS (_27704_/C 0.3558 ns),
+                 one at TT and FF
+goals            die_area_um2 17,544 against at most 17,425
+routing, drc,    pass; each failed only on its pending row, which nothing
+lvs, clocks      failed under any more
+ir               0.20% VDD, 0.19% VSS (estimates, 4 mW a macro)
+================ ===========================================================
+
+**Outline.** flow/floorplan.tcl sized each partition's core for a
+utilisation of its synthesised area. Registering the job port grew the
+ACK netlist from 23,312 to 23,638 cells, and the core from 1,854 to 1,867
+sites (100.818 um wide against 100.116), which broke the frozen outline
+and its goal, and widened the top's die to 383.562 um. The partitions'
+widths are now fixed at the first pass's 964 and 1,854 sites; the
+floorplan reports the utilisation that the netlist gives (ACK: 52.4% of
+the synthesised cells and macros, inside check_floorplan's 0.5 point
+tolerance of 52%), and the bank's floorplan is unchanged. The ACK
+floorplan of this outline reads ``floorplan: frl_ack core 100.116 x
+168.210 um, die 17424.8 um2``.
+
+**Setup lost in routing.** The partition's grt stage read +5.5 ps and its
+routed run -35.4 ps. The same path timed on both databases in sessions of
+our own (u_jobs.select to second_write_data[56]) has 796 ps of data path at
+global route and 845 ps routed, with launch and capture clocks within 3 ps
+of each other; the loss is spread over the buffer trees of the job
+selection (place2555, a BUFx8 with 24 loads, then 149 ps into the OA222 it
+feeds, against 125 ps). The bank's routed slack matched its global route
+(+3.31 against +3.72 ps). The ACK partition's grt stage now repairs setup
+with a margin of 45 ps (the bank keeps 5 ps) and slew with a margin of 20%.
+At the frozen outline it reads setup +33.0 ps and hold +10.0 ps; its
+detailed route (now on 10 threads, pinned for the ACK partition only) was
+running at this record.
+
+**Repair on the routed database.** A new stage between route and final
+(flow/repair.tcl, ``make repair-NAME``) times the routed database with its
+extracted parasitics at SS and FF and, where nothing misses, passes it on
+byte for byte. A first form repaired with buffers and resizing and then
+routed again: the router walks the whole partition after any change of
+cells or wires, and its first pass on the ACK partition took as long as
+in a full route (10 minutes for its first fifth), so it was dropped.
+The stage now only changes cells on missing paths to another threshold
+flavour of the same cell (repair_timing -sequence vt_swap, and the fastest
+flavour for the drivers of slew misses), which keeps every wire; a size
+change that the move makes is taken back. On the clean run's routed ACK
+partition it swapped 148 cells (8 for slew) and took setup from -35.4 to
+-23.4 ps and the slew misses from 20 to 8 pins, so it mops up a few ps and
+no more; the margin at global route has to do the rest.
+
+Top with routed views, trial 3
+------------------------------
+
+The clean run's top was routed by hand from its global route in the same
+build (``make -o final-frl_bank -o final-frl_ack -o abstract-frl_bank -o
+abstract-frl_ack final-frl_top`` at e344128's flow), so with the routed
+bank and the routed ACK partition of the clean run, whose outline is the
+one that was too wide. It is a trial for that reason.
+
+================================ ==========================================
+Step                             Result
+================================ ==========================================
+grt                              212 s; setup -7.2 ps at SS (hdr_data into
+                                 the header registers, behind two hold
+                                 buffers), hold +9.6 ps
+route                            3,680 s on 7 threads, 0 violations
+                                 (runs/frl_top_trial3_route.png)
+final report                     setup +3.63 ps, hold +13.19 ps at SS
+whole run                        SIGNOFF FAIL, 22 passed: slack (setup
+                                 +3.0 ps, hold +2.1 ps), clocks (port skew
+                                 32 to 36 ps against 47.2, clock slew 42.1
+                                 ps at TT), electrical (worst slew 0.2652
+                                 ns, every port buffered), lvs, drc (the
+                                 judged rules clean; 74,463 markers in 16
+                                 rules that stock blocks break too) and ir
+                                 (0.91% VDD, 0.74% VSS) passed, and failed
+                                 only on their stale pending rows; goals
+                                 (die 77,671 um2 against 77,530, from the
+                                 ACK outline), levels (the ACK run fails)
+                                 and record (first-pass figures) missed
+scan flush                       all 30 chains pass (4 bank, 4 ACK, 22 top)
+flat timing, source constraints  setup -30.5 ps (SS func), hold -22.8 ps
+                                 (SS func), -19.9 ps (FF func), -16.6 ps
+                                 (FF shift)
+flat timing, written constraints setup -30.5 ps (SS func, the ACK
+                                 partition's own miss); hold +18.4 ps (SS
+                                 func), +2.1 ps (FF func), +4.5 ps (FF
+                                 shift)
+ECO top, timing stage            frozen top against the ECO bank's views:
+                                 func SS setup +3.6 ps, hold +13.2 ps; func
+                                 FF hold +0.7 ps; shift SS hold +25.0 ps,
+                                 FF +6.5 ps
+================================ ==========================================
+
+**Flat timing.** Every hold miss of the first flat run sat at a top port
+register (desc_data[52] into u_descriptor_input.spare_data[52]). The
+port budgets are set at the register nearest the mean clock arrival.
+Read in the flat netlist, the source constraints take that mean over every
+partition register too: the flat session's reference sat at 456 ps at SS,
+126 ps ahead of the port registers, so every input's hold budget moved.
+scripts/flat_timing.py now reads the constraints that the top's final
+stage wrote (build/frl_top/6_final.MODE.sdc, the hand-off SDC), which name
+the reference register that the top's own session chose
+(header_data[0]_reg/CLK). Its bad case keeps the source constraints with a
+short period and still fails. With them every hold check passed; the one
+miss left is the ACK partition's own setup path, which the partition's
+rerun addresses.
+
+**ECO top.** The first ``make eco-frl_top`` stopped at the ACK views: the
+link to the frozen ACK partition pointed one folder too high
+(``../../../frl_ack`` from build/eco/build). It is now ``../../frl_ack``.

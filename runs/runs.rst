@@ -26,6 +26,12 @@ ack route, clean     350c9e6 route                           6,267              
 top trial, new tree  350c9e6 route     +1.9   0      +3.9    0               58,294   Closure
 bank, clean signoff  350c9e6 signoff   +3.7   0      +6.2    0        0      4,950    Closure
 bank ECO, clean      350c9e6 signoff   +3.5   0      +6.7    0        0      4,952    Closure
+ack route, clean     350c9e6 route                           0                        Closure
+ack sign-off, clean  350c9e6 signoff   -35.4  -613   +7.2    0        0      9,987    Closure
+ack repair, clean    fbaeb3d repair    -23.4                                          Closure
+ack grt, frozen      fbaeb3d grt       +33.0  0      +10.0   none                     Closure
+top trial 3          e344128 signoff   +3.0   0      +2.1    0        0      58,264   Closure
+flat, top trial 3    fbaeb3d flat      -30.5  -346   +2.1                             Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells

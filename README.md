@@ -21,53 +21,55 @@ routed bank by `make eco-frl_bank`, with 15 AO21 and one buffer added beside
 the window registers, and its whole run against signoff/frl_bank_eco.toml,
 with the frozen layout's ports, pins, outline and placement kept, ended
 SIGNOFF PASS (setup +3.5 ps, hold +6.7 ps; runs/eco_bank.rst), again bit for
-bit in the clean run. The ACK partition and the top are not signed off: the
-ACK partition's detailed route does not yet converge in the time of a
-session (its global route fills twice the bank's share of the routing
-resources), and the top waits for its routed views. What is open is listed
-in signoff/pending with its figure, and runs/closure.rst records each class
-of failure of the first pass with its cause, its fix and the figures before
-and after.
+bit in the clean run. The same clean run routed the ACK partition to 0
+violations in 5 h 47 min; its whole run passed routing, drc, lvs, clocks and
+IR but missed setup by 35.4 ps, the slew bar on 20 pins and its die area
+goal, since the floorplan had sized it from the larger netlist. Its outline
+is now fixed at the frozen width, and it was being routed again at that
+outline with a larger setup margin at global route. A top routed on the
+clean run's partitions (trial 3) passed slack, clocks, electrical, lvs and
+drc, and its scan chains flushed; it is a trial because that ACK partition
+has the wrong outline. What is open is listed in signoff/pending with its
+figure, and runs/closure.rst records each class of failure with its cause,
+its fix and the figures before and after.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core at 943.4 ps, setup at SS | no violation | bank +3.7 ps (ECO +3.5 ps); ACK +5.5 ps at global route; top trial +1.9 ps, top of record -55.4 ps | bank and bank ECO whole runs, clean make signoff at 350c9e6; ACK grt stage at 350c9e6; top trial's partial run at 350c9e6's flow (runs/closure.rst); top whole run e9eaf3a |
-| Hold at FF | no violation | bank +6.2 ps (ECO +6.7 ps); ACK +10.0 ps at global route; top trial +3.9 ps, top of record -27.4 ps | same runs |
+| clk_core at 943.4 ps, setup at SS | no violation | bank +3.7 ps (ECO +3.5 ps); ACK -35.4 ps; top trial 3 +3.0 ps | bank, bank ECO and ACK whole runs in the clean make signoff at 350c9e6; top trial 3's whole run at e344128's flow on those partitions (runs/closure.rst) |
+| Hold at FF | no violation | bank +6.2 ps (ECO +6.7 ps); ACK +7.2 ps; top trial 3 +2.1 ps | same runs |
 | ACK hold buffers | fewer than 2,000 | 1,399 after the tree and 281 at global route (11,400 in the first pass) | ACK at 350c9e6 |
-| Flat timing, both levels, extracted parasitics | no violation | setup -141.7 ps, hold -153.0 ps (SS func) | scripts/flat_timing.py on the e9eaf3a build, not rerun |
+| ACK detailed route | converges, no cap on passes | 0 violations after ten passes, 5 h 47 min on 7 threads | clean make signoff at 350c9e6 |
+| Flat timing, both levels, extracted parasitics | no violation | setup -30.5 ps at SS func (the ACK partition's own path); hold +2.1 ps at FF func, passes everywhere | scripts/flat_timing.py on top trial 3 |
 | Descriptors per 1,000 cycles | at least 1000 | 1000 | bench workload, bank whole run a2e0b5c |
-| Descriptor-to-verdict latency | at most 16 cycles | 14 for all 500 descriptors of pass, drop and tarpit traffic | scripts/latency.py, CI at 290d732 |
+| Descriptor-to-verdict latency | at most 16 cycles | 14 for all 500 descriptors of pass, drop and tarpit traffic | scripts/latency.py, clean make signoff at 350c9e6 |
 | ACK lane interval | at most 8 cycles | 8.0 (one lane) | bench workload |
 | Coverage, lines and branches | at least 90% | 100% and 100% at every level | bench runs at 794745a |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | bank 26 and 16, ACK 30 and 17, top 28 and 18 | bench runs at a2e0b5c and 794745a |
-| Scan flush, every chain of the routed netlists | all pass | 4 bank, 4 ACK and 22 top chains pass | scripts/scan_flush.py on the e9eaf3a build, not rerun |
-| No control output unknown after reset | none | none of 14 | scripts/reset_x_sim.py, CI at 290d732 |
-| Static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.80%; ACK 0.24% and top 0.68% (first pass) | bank whole run a2e0b5c |
-| DRC and LVS | clean | bank clean; ACK and top open | bank whole run a2e0b5c |
-| Die and partitions | die 77,530 um2, bank 9,237 um2, ACK 17,425 um2 | die 382.86 x 202.5 um; bank 54.216 x 170.37 um; ACK 102.276 x 170.37 um | frozen outlines |
+| Scan flush, every chain of the routed netlists | all pass | 4 bank, 4 ACK and 22 top chains pass | scripts/scan_flush.py on top trial 3 |
+| No control output unknown after reset | none | none of 14 | scripts/reset_x_sim.py, clean make signoff at 350c9e6 |
+| Static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.80%, ACK 0.20%, top trial 3 0.91%; bank and top added 1.71% | whole runs in the clean make signoff at 350c9e6; top trial 3 |
+| DRC and LVS | clean | bank and ACK clean; top trial 3 clean | same runs |
+| Die and partitions | die 77,530 um2, bank 9,237 um2, ACK 17,425 um2 | bank 9,236.8 um2; ACK 17,544 um2 in the clean run, 17,424.8 um2 at the frozen width now in the flow | clean make signoff at 350c9e6; floorplan of the rerun |
 
 ## Known misses
 
-- The ACK partition is not routed. With its clock gates split in LVT, its
-  job port registered, its chains kept by gate and its memory clocks held
-  to 64 um, it closes timing at global route (setup +5.5 ps, hold +10.0 ps),
-  but its detailed route left 28,295 violations after the first pass (62
-  minutes on 7 threads) and 6,267 after the second (about 1 h 45 min). Its
-  global route fills 49% of the resources against the bank's 25%, 599 mm of
-  wire in 17,400 um2 (runs/closure.rst, ACK routing demand). Taking the
-  guides off M2 and M3 relieved them but cost 56 ps of setup, and was not
-  taken. The clean make signoff at 350c9e6 is still routing it.
-- The top of record is the first pass's (e9eaf3a). A trial top with this
-  round's flow, the routed bank's views and ACK views from global route
-  passed slack (+1.9 ps, +3.9 ps) and clocks (port skew, clock slew) and
-  missed the slew bar on 5 scan enable pins (0.3236 ns against 0.32 ns);
-  the top's repair margin is now 40% and that trial was still running.
-  Flat timing, the top's drc and lvs (with the via arrays of the top grid),
-  the top with the ECO bank (signoff/frl_top_eco.toml, make eco-frl_top),
-  the hand-off of complete views and release 1.0 wait for the routed ACK
-  partition.
+- The ACK partition misses setup (-35.4 ps at SS), the slew bar (20 pins,
+  0.3558 ns) and its die area (17,544 um2) in its whole run at 350c9e6.
+  The outline is fixed at the frozen width; global route repairs setup with
+  a margin of 45 ps and slew with 20%; a new stage swaps threshold flavours
+  on the routed database. That rerun was routing when this was written:
+  its detailed route takes five to six hours, so one rerun fills most of a
+  session.
+- The top of record is still the first pass's (e9eaf3a). Top trial 3,
+  routed on the clean run's partitions, passed slack, clocks, electrical,
+  lvs and drc and missed only goals (the ACK partition's outline), levels
+  (the ACK partition's run) and record; it is rebuilt once the ACK partition
+  is routed at the frozen outline. The top with the ECO bank, the hand-off
+  of complete views and release 1.0 wait for that.
+- Flat timing misses setup by 30.5 ps on the ACK partition's own path, the
+  same miss as in the partition's run.
 - Repeated code that the duplicates tool finds and that is not yet shared:
   the timing report block of flow/cts.tcl, grt.tcl and final.tcl, the
   router block of eco/bank_eco.tcl and flow/route.tcl, the tree net search
@@ -90,9 +92,10 @@ build/NAME/; scripts/stage.py reruns a stage only when the content of its
 inputs (scripts, constraints, the previous database) has changed, so a run
 restarts from the stage whose inputs changed. The stages are `make
 synth-NAME`, `floorplan-NAME`, `place-NAME`, `cts-NAME`, `grt-NAME`,
-`route-NAME`, `final-NAME` and `abstract-NAME` for NAME in frl_bank, frl_ack
-and frl_top. Every stage runs at a fixed thread count (4, the detailed router
-7), and a stage run again on the same inputs gives the same database, so a
+`route-NAME`, `repair-NAME`, `final-NAME` and `abstract-NAME` for NAME in
+frl_bank, frl_ack and frl_top. Every stage runs at a fixed thread count (4;
+the detailed router and the repair stage 7, and 10 on the ACK partition),
+and a stage run again on the same inputs gives the same database, so a
 stage whose inputs are unchanged in content is skipped.
 
 | Stage | Database | What it does |
@@ -103,6 +106,7 @@ stage whose inputs are unchanged in content is skipped.
 | cts | 3_cts.odb | clock trees at SS and FF together, memory clocks put back on the tree, constraints read again with propagated clocks, setup and hold repair |
 | grt | 4_grt.odb | global route (M2 to M6 in the partitions, M2 to M7 at the top), repair on global-route parasitics, antenna diodes |
 | route | 5_route.odb | detailed route, antenna repair |
+| repair | 5_repair.odb | timing and slew with the routed wires' extracted parasitics at SS and FF; where anything misses, cells on the missing paths change threshold flavour in place, so that no wire changes; otherwise the routed database unchanged |
 | final | 6_final.* | fill, DEF and GDS (KLayout, from the DEF written before extraction), netlist, SPEF (the kit's extraction rules), SDC of both modes, layout picture |
 | abstract | NAME.lef, NAME.{ss,tt,ff}.lib | the level's LEF and a Liberty view a corner, each corner in a session of its own, from the routed level with its SPEF |
 
