@@ -561,3 +561,41 @@ rerun addresses.
 **ECO top.** The first ``make eco-frl_top`` stopped at the ACK views: the
 link to the frozen ACK partition pointed one folder too high
 (``../../../frl_ack`` from build/eco/build). It is now ``../../frl_ack``.
+
+Top ECO on trial 3
+------------------
+
+``make eco-frl_top`` then ran in the same build (after the link fix of
+fbaeb3d). Its timing stage read the frozen routed top against the ECO bank's
+views: func SS setup +3.6 ps, hold +13.2 ps; func FF hold +0.7 ps; shift SS
+hold +25.0 ps, FF +6.5 ps; nothing failed, so the database passed on
+unchanged. The whole run of signoff/frl_top_eco.toml ended SIGNOFF FAIL
+with 27 checks passed (slack, clocks, electrical, equiv against the patched
+netlist, lvs, drc in 4,564 s, ir among them) and four failed:
+
+============ ===============================================================
+Check        Result
+============ ===============================================================
+frozen       ERROR: "frozen.start is the final layout itself". The ECO top's
+             6_final.odb is byte for byte the frozen top's. signoff cannot
+             judge an unchanged level this way; the item is a 'tool:' row in
+             signoff/pending, and ``make eco-top-frozen`` (cmp of the two
+             databases, with a bad case on the ECO bank's database that
+             must fail) stands in
+levels       the ACK partition's run fails (350c9e6)
+goals        die 77,671 um2, from the ACK outline of that build
+record       no row for frl_top_eco yet
+============ ===============================================================
+
+The own checks on the ECO build: scan flush of the ECO bank and of the top
+that holds it passed on every chain; flat timing read the same figures as
+the frozen build (setup -30.5 ps at SS func on the ACK path, hold +2.1 ps at
+FF func); ``make handoff`` and ``make handoff-eco`` collected 27 files each
+with their manifests; scripts/check_targets.py passed on the trial build
+(113,913 cells, SLVT 6.3%, IR 1.70% and 1.54% added).
+
+The printed lines of these runs are kept in runs/: signoff_frl_bank.txt,
+signoff_frl_bank_eco.txt and signoff_frl_ack.txt (clean make signoff at
+350c9e6), signoff_frl_top_trial3.txt and signoff_frl_top_eco_trial3.txt
+(top trial 3 and its ECO). runs/signoff_frl_top.txt is still the first
+pass's top (e9eaf3a).

@@ -32,6 +32,7 @@ ack repair, clean    fbaeb3d repair    -23.4                                    
 ack grt, frozen      fbaeb3d grt       +33.0  0      +10.0   none                     Closure
 top trial 3          e344128 signoff   +3.0   0      +2.1    0        0      58,264   Closure
 flat, top trial 3    fbaeb3d flat      -30.5  -346   +2.1                             Closure
+top ECO, trial 3     fbaeb3d signoff   +3.0   0      +2.1    0        0      58,264   Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells

@@ -70,6 +70,14 @@ its fix and the figures before and after.
   of complete views and release 1.0 wait for that.
 - Flat timing misses setup by 30.5 ps on the ACK partition's own path, the
   same miss as in the partition's run.
+- `signoff run` cannot judge the top ECO's [frozen] table: the ECO top's
+  database is, byte for byte, the frozen top's (the ECO changes no pin or
+  outline of the bank), and signoff stops that check with "frozen.start is
+  the final layout itself". The item stays open in signoff/pending
+  (frl_top_eco:frozen, a 'tool:' row), and `make eco-top-frozen`, part of
+  `make eco-checks`, stands in for it: it compares the two databases and
+  fails on a different layout (`eco-top-frozen-case`). The top ECO of trial
+  3 otherwise passed 27 checks, drc and lvs among them.
 - Repeated code that the duplicates tool finds and that is not yet shared:
   the timing report block of flow/cts.tcl, grt.tcl and final.tcl, the
   router block of eco/bank_eco.tcl and flow/route.tcl, the tree net search
