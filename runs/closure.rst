@@ -433,7 +433,7 @@ frl_ack whole run                SIGNOFF FAIL (21 passed): slack, electrical
                                  drc, lvs and clocks failed only on their
                                  stale pending rows
 frl_top, top ECO, checks on the  the session ended with the top's global
-top                              route; run again by hand (next section)
+top                              route; run again on its own (next section)
 ================================ ==========================================
 
 The run was not resumed as a whole, since the ACK partition's outline had
@@ -473,8 +473,8 @@ floorplan of this outline reads ``floorplan: frl_ack core 100.116 x
 168.210 um, die 17424.8 um2``.
 
 **Setup lost in routing.** The partition's grt stage read +5.5 ps and its
-routed run -35.4 ps. The same path timed on both databases in sessions of
-our own (u_jobs.select to second_write_data[56]) has 796 ps of data path at
+routed run -35.4 ps. The same path timed on both databases in separate OpenROAD
+sessions (u_jobs.select to second_write_data[56]) has 796 ps of data path at
 global route and 845 ps routed, with launch and capture clocks within 3 ps
 of each other; the loss is spread over the buffer trees of the job
 selection (place2555, a BUFx8 with 24 loads, then 149 ps into the OA222 it
@@ -503,7 +503,7 @@ no more; the margin at global route has to do the rest.
 Top with routed views, trial 3
 ------------------------------
 
-The clean run's top was routed by hand from its global route in the same
+The clean run's top was then routed from its global route in the same
 build (``make -o final-frl_bank -o final-frl_ack -o abstract-frl_bank -o
 abstract-frl_ack final-frl_top`` at e344128's flow), so with the routed
 bank and the routed ACK partition of the clean run, whose outline is the
