@@ -105,11 +105,12 @@ $(foreach level,$(LEVELS),grt-$(level)): grt-%: cts-%
 	@$(call late_stage,$*,grt,build/$*/3_cts.odb,build/$*/4_grt.odb)
 
 # Detailed route, on more threads: the router scales with them. The ACK
-# partition's route took 5 h 47 min on 7 threads, so it takes 10. The count
-# is pinned for each level, since the router repeats exactly only at a
-# fixed count.
+# partition and the top route with nothing beside them and on the critical
+# path of a whole run, so they take 12; the bank keeps the 7 of its record.
+# The count is pinned for each level, since the router repeats exactly only
+# at a fixed count.
 ROUTE_THREADS := 7
-route_threads = $(if $(filter frl_ack,$(1)),10,$(ROUTE_THREADS))
+route_threads = $(if $(filter frl_ack frl_top,$(1)),12,$(ROUTE_THREADS))
 $(foreach level,$(LEVELS),route-$(level)): route-%: grt-%
 	@$(STAGE) --stamp build/$*/route.stamp --log build/$*/route.log \
 	  --inputs build/$*/4_grt.odb flow/route.tcl $(PHYSICAL_INPUTS) $(call level_inputs,$*) --outputs build/$*/5_route.odb \

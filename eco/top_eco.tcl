@@ -27,7 +27,11 @@ set failed {}
 foreach mode {func shift} {
   read_constraints $mode
   set_propagated_clock [all_clocks]
-  read_spef $spef
+  # Each corner reads the extraction by name (one read timed the fast
+  # corner 6 ps off sign-off)
+  foreach session_corner $corners {
+    read_spef -corner $session_corner $spef
+  }
   foreach session_corner $corners {
     set setup [sta::worst_slack -max -corner $session_corner]
     set hold [sta::worst_slack -min -corner $session_corner]
@@ -39,7 +43,9 @@ foreach mode {func shift} {
 }
 read_constraints func
 set_propagated_clock [all_clocks]
-read_spef $spef
+foreach session_corner $corners {
+  read_spef -corner $session_corner $spef
+}
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $build/5_eco_timing.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $build/5_eco_timing.rpt
 

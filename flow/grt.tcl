@@ -7,11 +7,26 @@ set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 
-# Partitions route signals on M2 to M6, the top on M2 to M7. The kit's
-# layer adjustment, as at placement
+# Partitions route signals on M2 to M6, the top on M2 to M7, with the kit's
+# layer adjustment, as at placement, except in the ACK partition. Its header
+# slots are 73% of its cell area in flip-flops, read through wide mux trees
+# across the partition, and at the kit's 0.25 the global route left 55% of
+# M2 and 68% of M3 in use, with M5 at 34% and M6 at 26%. Pin access takes
+# most of M2 in this kit, so the detailed router then met 29,883
+# violations after its first pass, and each of its first passes took about
+# an hour (the bank: 3,397 and 3 minutes). With 0.6 on M2, 0.45 on M3 and
+# 0.2 on M5 and M6, the global route moves the long wires up (M2 63% of a
+# lower capacity, M3 76%, M4 68%, M5 57%, M6 39%) for 6% more wire, without
+# overflow.
 set top_layer [expr {$design in $partitions ? "M6" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+if {$design eq "frl_ack"} {
+  foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.25 M5 0.2 M6 0.2} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+} else {
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+}
 
 pin_access
 set congestion $build/4_grt_congestion.rpt

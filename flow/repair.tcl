@@ -32,7 +32,11 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
-read_spef $spef
+# One extraction serves both corners; each corner reads it by name, since a
+# session that read it once timed the fast corner 6 ps off sign-off
+foreach session_corner $corners {
+  read_spef -corner $session_corner $spef
+}
 
 proc misses {} {
   set setup [sta::worst_slack -max]
