@@ -7,26 +7,11 @@ set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 
-# Partitions route signals on M2 to M6, the top on M2 to M7, with the kit's
-# layer adjustment, as at placement, except in the ACK partition. Its header
-# slots are 73% of its cell area in flip-flops, read through wide mux trees
-# across the partition, and at the kit's 0.25 the global route left 55% of
-# M2 and 68% of M3 in use, with M5 at 34% and M6 at 26%. Pin access takes
-# most of M2 in this kit, so the detailed router then met 29,883
-# violations after its first pass, and each of its first passes took about
-# an hour (the bank: 3,397 and 3 minutes). With 0.6 on M2, 0.45 on M3 and
-# 0.2 on M5 and M6, the global route moves the long wires up (M2 63% of a
-# lower capacity, M3 76%, M4 68%, M5 57%, M6 39%) for 6% more wire, without
-# overflow.
+# Partitions route signals on M2 to M6, the top on M2 to M7. The kit's
+# layer adjustment, as at placement
 set top_layer [expr {$design in $partitions ? "M6" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-if {$design eq "frl_ack"} {
-  foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.25 M5 0.2 M6 0.2} {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-} else {
-  set_global_routing_layer_adjustment M2-$top_layer 0.25
-}
+set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 pin_access
 set congestion $build/4_grt_congestion.rpt
@@ -85,6 +70,27 @@ if {$design in $partitions} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
+}
+
+# The ACK partition's guides for the detailed router. Its header slots are
+# 73% of its cell area in flip-flops, read through wide mux trees across the
+# partition. At the kit's flat 0.25, its global route leaves M2 55% and M3
+# 68% in use with M5 at 34% and M6 at 26%; pin access takes most of M2 in
+# this kit, so the detailed router met 29,883 violations after its first
+# pass, and each of its first passes took about an hour (the bank: 3,397
+# and 3 minutes). With 0.6 on M2, 0.45 on M3 and 0.2 on M5 and M6, a global
+# route of the same tree database moved the long wires up (M2 63% of the
+# smaller capacity, M3 76%, M4 68%, M5 57%, M6 39%) for 6% more wire and
+# no overflow. The repairs above stay at the kit's adjustment: each
+# repeater that repair_design inserts reroutes its net at once, and at the
+# tighter adjustment the maze router took over 25 minutes inside the first
+# repair pass. Once they are done, the partition is routed globally again
+# from scratch with the tighter adjustment.
+if {$design eq "frl_ack"} {
+  foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.25 M5 0.2 M6 0.2} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_report_file $congestion -congestion_iterations 100
 }
 
 # Antennas: diodes where the routed estimate breaks the ratio
