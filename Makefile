@@ -111,10 +111,14 @@ $(foreach level,$(LEVELS),grt-$(level)): grt-%: cts-%
 # at a fixed count.
 ROUTE_THREADS := 7
 route_threads = $(if $(filter frl_ack frl_top,$(1)),12,$(ROUTE_THREADS))
+# The ACK partition repairs timing on its guides before routing, with both
+# corners and its constraints
+route_constraints = $(if $(filter frl_ack,$(1)),$(call CONSTRAINTS,$(1)))
+route_corners = $(if $(filter frl_ack,$(1)),CORNERS="ss ff")
 $(foreach level,$(LEVELS),route-$(level)): route-%: grt-%
 	@$(STAGE) --stamp build/$*/route.stamp --log build/$*/route.log \
-	  --inputs build/$*/4_grt.odb flow/route.tcl $(PHYSICAL_INPUTS) $(call level_inputs,$*) --outputs build/$*/5_route.odb \
-	  -- $(call stage_env,$*) openroad -no_init -no_splash -exit -threads $(call route_threads,$*) flow/route.tcl
+	  --inputs build/$*/4_grt.odb flow/route.tcl $(PHYSICAL_INPUTS) $(call level_inputs,$*) $(call route_constraints,$*) --outputs build/$*/5_route.odb \
+	  -- $(call stage_env,$*) $(call route_corners,$*) openroad -no_init -no_splash -exit -threads $(call route_threads,$*) flow/route.tcl
 
 # Final database and hand-off views: netlist, SPEF, SDC of both modes and
 # GDS. The top's GDS takes in the partitions'.
