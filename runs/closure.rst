@@ -594,8 +594,86 @@ FF func); ``make handoff`` and ``make handoff-eco`` collected 27 files each
 with their manifests; scripts/check_targets.py passed on the trial build
 (113,913 cells, SLVT 6.3%, IR 1.70% and 1.54% added).
 
-The printed lines of these runs are kept in runs/: signoff_frl_bank.txt,
-signoff_frl_bank_eco.txt and signoff_frl_ack.txt (clean make signoff at
-350c9e6), signoff_frl_top_trial3.txt and signoff_frl_top_eco_trial3.txt
+The printed lines of these runs are kept in runs/: signoff_frl_ack.txt
+(clean make signoff at 350c9e6), signoff_frl_bank.txt and
+signoff_frl_bank_eco.txt (the rebuild at 6e34ad2, see the next section), signoff_frl_top_trial3.txt and signoff_frl_top_eco_trial3.txt
 (top trial 3 and its ECO). runs/signoff_frl_top.txt is still the first
 pass's top (e9eaf3a).
+
+ACK partition's detailed route time
+-----------------------------------
+
+The build folder started empty on a new machine, so every level was built
+again from the checkout. The bank (``make final-frl_bank`` at b700da0 with
+the repair stage's per-corner read of 6e34ad2) ended SIGNOFF PASS again
+(29 passed; setup +3.7 ps, hold +6.2 ps), as did the bank ECO (30 passed;
+setup +3.5 ps, hold +6.7 ps). The bank's global route and detailed route
+ran again twice after edits to flow/grt.tcl and flow/route.tcl that do not
+touch the bank, and each time gave the same database, so every later bank
+stage stayed up to date. The four-state reset simulation, the latency
+check and the broken scan chain case passed on this build.
+
+The ACK partition's detailed route is what keeps one whole run from fitting
+in a working day: five to six hours, against 13 minutes for the bank.
+
+**What the tools show.** The bank's first router pass took 3 min with 3,397
+violations; the ACK partition's took about an hour with 29,883 (10
+threads). The ACK partition holds 1.9 times the bank's area and 4.1 times
+its wire (524,575 um against 128,856 um after the first pass, with 546,000
+vias against 158,000): 73% of its cell area is flip-flops of the job
+entries, read through wide mux trees (2,274 OA222 and 1,379 OA22). Its
+global route at the kit's flat 0.25 layer adjustment (tree database of
+b700da0) read:
+
+===== ============ ============== ==============
+Layer Derated cap. Demand at 0.25 Demand at M2 0.6, M3 0.45, M5/M6 0.2
+===== ============ ============== ==============
+M2    316,781      173,814 (55%)  96,072 (63% of 152,990)
+M3    485,452      328,419 (68%)  252,253 (76% of 331,654)
+M4    373,764      204,124 (55%)  254,098 (68%)
+M5    373,609      128,741 (34%)  214,031 (57% of 377,669)
+M6    272,464      70,534 (26%)   121,096 (39% of 308,361)
+===== ============ ============== ==============
+
+Pin access takes most of M2 in this kit, so the guides at 0.25 put wire
+where the detailed router cannot use it. The tighter adjustment routed
+without overflow for 6% more wire.
+
+**Trials on the way.** Each is a run of the grt or route stage at the
+commit named.
+
+- 6e34ad2, tighter adjustment for the whole grt stage: stopped. Each
+  repeater that repair_design inserts reroutes its net inside the
+  incremental route, and at the tighter adjustment the maze router
+  (FastRouteCore::mazeRouteMSMD under repairNetWire, seen in a stack
+  sample) ran over 25 minutes inside the first repair pass.
+- 23e8fcc, repairs at 0.25 as before, then a second global route from
+  scratch at the tighter adjustment (3,297 s for the stage, 28 min of it
+  that second route): the guides read setup -67.2 ps at SS and hold -35.7
+  ps at FF. On them the job entries' gated clock branches arrive up to 34
+  ps later (463 against 429 ps), which moves the tree's spread from 142 to
+  183 ps. A probe that repaired setup and hold inside an incremental route
+  at the tighter adjustment took five minutes and read +23.4 ps and +10.1
+  ps.
+- edb43c8, that repair in the route stage ahead of the detailed router
+  (same figures, +23.4 and +10.1 ps): the first pass took 35 min 43 s on 12
+  threads and left 24,471 violations (29,883 at 0.25), with the work moved
+  to M4 and M5 (eolKeepOut 3,507 on M2 and 2,273 on M4; shorts 1,354 on
+  M4). So the guides cut the first pass's violations by a fifth, not its
+  time: the router works as hard per area as before, because the
+  partition's wire per area is 2.2 times the bank's.
+
+**Where the wire is.** A probe summed the placed half-perimeter wire of
+the ACK partition's nets by their driver (2_place.odb of b700da0, 410,788
+um): register outputs 45.6% (the job entries' registers into the read mux
+trees), buffers 38.5% (mostly fanout-8 buffer trees, the broadcast of
+write data and selects to the 64 entries), other logic 11.6%, the header
+memories' outputs 4.0% and ports 0.3%. The router's time therefore
+follows from the wire that the job entries' read and write structure
+needs across the partition, more than from the guides. This points at
+placement (each entry's registers kept beside the part of the mux tree
+that reads them, and the broadcast trees built per region), which is the
+next trial; it is reasoning from the probe, not yet a measured result.
+
+The route stage of edb43c8 was still running when this was written; what
+it reached is in runs/runs.rst.

@@ -33,6 +33,11 @@ ack grt, frozen      fbaeb3d grt       +33.0  0      +10.0   none               
 top trial 3          e344128 signoff   +3.0   0      +2.1    0        0      58,264   Closure
 flat, top trial 3    fbaeb3d flat      -30.5  -346   +2.1                             Closure
 top ECO, trial 3     fbaeb3d signoff   +3.0   0      +2.1    0        0      58,264   Closure
+bank, rebuild        6e34ad2 signoff   +3.7   0      +6.2    0        0      4,950    Closure
+bank ECO, rebuild    6e34ad2 signoff   +3.5   0      +6.7    0        0      4,952    Closure
+ack grt, kit guides  b700da0 grt       +33.0  0      +10.0   none                     Closure
+ack grt, tight       23e8fcc grt       -67.2  -417   -35.7   none                     Closure
+ack guides repaired  edb43c8 route     +23.4  0      +10.1   24,471                   Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells
@@ -42,3 +47,6 @@ Sign-off rows are whole sign-off runs: WNS is setup at SS and hold at FF, in
 both modes, with extracted parasitics; overflow there is the detailed
 router's violation count; DRC counts the deck's markers; area is cells and
 memories.
+Route rows give the timing of the guides at SS (hold at FF) and, under
+overflow, the detailed router's violations after the pass named in the
+record; the row "ack guides repaired" counts after the first pass.

@@ -25,8 +25,13 @@ bit in the clean run. The same clean run routed the ACK partition to 0
 violations in 5 h 47 min; its whole run passed routing, drc, lvs, clocks and
 IR but missed setup by 35.4 ps, the slew bar on 20 pins and its die area
 goal, since the floorplan had sized it from the larger netlist. Its outline
-is now fixed at the frozen width, and it was being routed again at that
-outline with a larger setup margin at global route. A top routed on the
+is now fixed at the frozen width. Rebuilt on a new machine from an empty
+build folder, the bank and its ECO passed again (6e34ad2). The ACK
+partition's global route now moves long wires off M2 and M3 and its guides
+are repaired for timing before the detailed route (edb43c8), which cut the
+router's first-pass violations by a fifth but not its time; its detailed
+route is still the step that keeps a whole run from fitting in one working
+day (runs/closure.rst, "ACK partition's detailed route time"). A top routed on the
 clean run's partitions (trial 3) passed slack, clocks, electrical, lvs and
 drc, and its scan chains flushed; it is a trial because that ACK partition
 has the wrong outline. What is open is listed in signoff/pending with its
@@ -40,7 +45,7 @@ its fix and the figures before and after.
 | clk_core at 943.4 ps, setup at SS | no violation | bank +3.7 ps (ECO +3.5 ps); ACK -35.4 ps; top trial 3 +3.0 ps | bank, bank ECO and ACK whole runs in the clean make signoff at 350c9e6; top trial 3's whole run at e344128's flow on those partitions (runs/closure.rst) |
 | Hold at FF | no violation | bank +6.2 ps (ECO +6.7 ps); ACK +7.2 ps; top trial 3 +2.1 ps | same runs |
 | ACK hold buffers | fewer than 2,000 | 1,399 after the tree and 281 at global route (11,400 in the first pass) | ACK at 350c9e6 |
-| ACK detailed route | converges, no cap on passes | 0 violations after ten passes, 5 h 47 min on 7 threads | clean make signoff at 350c9e6 |
+| ACK detailed route | converges, no cap on passes | 0 violations after ten passes, 5 h 47 min on 7 threads; at edb43c8 the first pass took 35 min 43 s on 12 threads (24,471 violations against 29,883) | clean make signoff at 350c9e6; route stage at edb43c8 |
 | Flat timing, both levels, extracted parasitics | no violation | setup -30.5 ps at SS func (the ACK partition's own path); hold +2.1 ps at FF func, passes everywhere | scripts/flat_timing.py on top trial 3 |
 | Descriptors per 1,000 cycles | at least 1000 | 1000 | bench workload, bank whole run a2e0b5c |
 | Descriptor-to-verdict latency | at most 16 cycles | 14 for all 500 descriptors of pass, drop and tarpit traffic | scripts/latency.py, clean make signoff at 350c9e6 |
@@ -59,9 +64,12 @@ its fix and the figures before and after.
   0.3558 ns) and its die area (17,544 um2) in its whole run at 350c9e6.
   The outline is fixed at the frozen width; global route repairs setup with
   a margin of 45 ps and slew with 20%; a new stage swaps threshold flavours
-  on the routed database. That rerun was routing when this was written:
-  its detailed route takes five to six hours, so one rerun fills most of a
-  session.
+  on the routed database. The rerun at the frozen outline has not been
+  routed to the end: its detailed route takes four to six hours, and the
+  tighter guides of edb43c8 took only a fifth off the first pass's
+  violations, not its time. The partition's wire per area is 2.2 times the
+  bank's, mostly the job entries' read mux trees and write broadcast trees,
+  so placement is the next place to shorten it.
 - The top of record is still the first pass's (e9eaf3a). Top trial 3,
   routed on the clean run's partitions, passed slack, clocks, electrical,
   lvs and drc and missed only goals (the ACK partition's outline), levels
@@ -102,7 +110,8 @@ restarts from the stage whose inputs changed. The stages are `make
 synth-NAME`, `floorplan-NAME`, `place-NAME`, `cts-NAME`, `grt-NAME`,
 `route-NAME`, `repair-NAME`, `final-NAME` and `abstract-NAME` for NAME in
 frl_bank, frl_ack and frl_top. Every stage runs at a fixed thread count (4;
-the detailed router and the repair stage 7, and 10 on the ACK partition),
+the detailed router and the repair stage 7 on the bank, 12 on the ACK
+partition and the top),
 and a stage run again on the same inputs gives the same database, so a
 stage whose inputs are unchanged in content is skipped.
 
@@ -112,8 +121,8 @@ stage whose inputs are unchanged in content is skipped.
 | floorplan | 1_*.odb | die, memories or partitions, pins, taps, supply grid |
 | place | 2_place.odb | global placement, scan swap and stitching, spares, clock gates split by place in the partitions, port buffers, repair, legalisation |
 | cts | 3_cts.odb | clock trees at SS and FF together, memory clocks put back on the tree, constraints read again with propagated clocks, setup and hold repair |
-| grt | 4_grt.odb | global route (M2 to M6 in the partitions, M2 to M7 at the top), repair on global-route parasitics, antenna diodes |
-| route | 5_route.odb | detailed route, antenna repair |
+| grt | 4_grt.odb | global route (M2 to M6 in the partitions, M2 to M7 at the top), repair on global-route parasitics, antenna diodes; the ACK partition is then routed globally again with M2 and M3 held back (adjustments 0.6 and 0.45) |
+| route | 5_route.odb | the ACK partition's setup and hold repaired on those guides; detailed route, antenna repair |
 | repair | 5_repair.odb | timing and slew with the routed wires' extracted parasitics at SS and FF; where anything misses, cells on the missing paths change threshold flavour in place, so that no wire changes; otherwise the routed database unchanged |
 | final | 6_final.* | fill, DEF and GDS (KLayout, from the DEF written before extraction), netlist, SPEF (the kit's extraction rules), SDC of both modes, layout picture |
 | abstract | NAME.lef, NAME.{ss,tt,ff}.lib | the level's LEF and a Liberty view a corner, each corner in a session of its own, from the routed level with its SPEF |
