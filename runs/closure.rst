@@ -670,7 +670,12 @@ trees), buffers 38.5% (mostly fanout-8 buffer trees, the broadcast of
 write data and selects to the 64 entries), other logic 11.6%, the header
 memories' outputs 4.0% and ports 0.3%. The router's time therefore
 follows from the wire that the job entries' read and write structure
-needs across the partition, more than from the guides. This points at
+needs across the partition, more than from the guides. A second probe on
+the same placement measured how the 10,304 job registers group: the
+registers of one entry spread over 249 um of half-perimeter on average
+(the core is 100.1 by 168.2 um), those of one bit over 89.3 um. The placer
+already leans to bit slices, but loosely, so each bit's 64-to-1 read tree
+and write broadcast still cross a third of the partition. This points at
 placement (each entry's registers kept beside the part of the mux tree
 that reads them, and the broadcast trees built per region), which is the
 next trial; it is reasoning from the probe, not yet a measured result.
