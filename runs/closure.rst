@@ -680,5 +680,36 @@ placement (each entry's registers kept beside the part of the mux tree
 that reads them, and the broadcast trees built per region), which is the
 next trial; it is reasoning from the probe, not yet a measured result.
 
-The route stage of edb43c8 was still running when this was written; what
-it reached is in runs/runs.rst.
+Three quick placements of the ACK partition's floorplan database tested
+cheap levers (b700da0; global placement without timing, legalisation and a
+global route at 0.25, no scan or repair, so the figures only compare with
+each other):
+
+=================================== ========== ============ ==========
+Placement                           Wire (um)  Entry spread Bit spread
+=================================== ========== ============ ==========
+density 0.51, padding 1 (as flow)   432,330    227.2 um     128.7 um
+density 0.65, padding 1             393,985    201.9 um     108.9 um
+density 0.51, no padding            414,461    210.7 um     120.7 um
+=================================== ========== ============ ==========
+
+Packing takes 9% off the wire and dropping the padding 4%, against the
+2.2 times the bank's wire per area that the router meets; neither is the
+cure, and 0.67 packed the logic into the west of the partition in the first
+pass. The lever left is the structure of the placement: bit slices of the
+job entries kept together.
+
+A fourth probe kept each bit of the job entries in a fence of its own
+(161 fences of 6.48 by 9.72 um at the slices' centroids, the entries'
+registers and the held register of that bit in each): the global placer
+stopped at its first step with GPL-0304 (diverged, step length nan), at
+6.48 by 6.48 um and again at 6.48 by 9.72 um with a smaller initial
+density penalty. Fences this small are not a form that the placer takes;
+fixing the slices' registers in place before global placement is the next
+form to try.
+
+The route stage of edb43c8 then ran its second pass: 3,917 violations
+after 51 min 29 s on 12 threads (6,236 in the same pass at 0.25). The
+tighter guides converge faster by count, but each pass still takes 35 to
+50 minutes, so the whole detailed route stays near four hours. It was in
+its third pass when this was written and was not run to the end.

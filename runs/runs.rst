@@ -38,6 +38,7 @@ bank ECO, rebuild    6e34ad2 signoff   +3.5   0      +6.7    0        0      4,9
 ack grt, kit guides  b700da0 grt       +33.0  0      +10.0   none                     Closure
 ack grt, tight       23e8fcc grt       -67.2  -417   -35.7   none                     Closure
 ack guides repaired  edb43c8 route     +23.4  0      +10.1   24,471                   Closure
+ack route, pass 2    edb43c8 route                           3,917                    Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells
@@ -49,4 +50,5 @@ router's violation count; DRC counts the deck's markers; area is cells and
 memories.
 Route rows give the timing of the guides at SS (hold at FF) and, under
 overflow, the detailed router's violations after the pass named in the
-record; the row "ack guides repaired" counts after the first pass.
+record; the row "ack guides repaired" counts after the first pass, "ack
+route, pass 2" after the second.

@@ -66,8 +66,9 @@ its fix and the figures before and after.
   a margin of 45 ps and slew with 20%; a new stage swaps threshold flavours
   on the routed database. The rerun at the frozen outline has not been
   routed to the end: its detailed route takes four to six hours, and the
-  tighter guides of edb43c8 took only a fifth off the first pass's
-  violations, not its time. The partition's wire per area is 2.2 times the
+  tighter guides of edb43c8 took a fifth off the first pass's violations
+  and two fifths off the second's (24,471 and 3,917), but not the time of
+  a pass (36 and 51 minutes on 12 threads). The partition's wire per area is 2.2 times the
   bank's, mostly the job entries' read mux trees and write broadcast trees,
   so placement is the next place to shorten it.
 - The top of record is still the first pass's (e9eaf3a). Top trial 3,
