@@ -675,10 +675,8 @@ the same placement measured how the 10,304 job registers group: the
 registers of one entry spread over 249 um of half-perimeter on average
 (the core is 100.1 by 168.2 um), those of one bit over 89.3 um. The placer
 already leans to bit slices, but loosely, so each bit's 64-to-1 read tree
-and write broadcast still cross a third of the partition. This points at
-placement (each entry's registers kept beside the part of the mux tree
-that reads them, and the broadcast trees built per region), which is the
-next trial; it is reasoning from the probe, not yet a measured result.
+and write broadcast still cross a third of the partition. Tighter bit
+slices were the first lead; the probes below tried it.
 
 Three quick placements of the ACK partition's floorplan database tested
 cheap levers (b700da0; global placement without timing, legalisation and a
@@ -696,17 +694,27 @@ density 0.51, no padding            414,461    210.7 um     120.7 um
 Packing takes 9% off the wire and dropping the padding 4%, against the
 2.2 times the bank's wire per area that the router meets; neither is the
 cure, and 0.67 packed the logic into the west of the partition in the first
-pass. The lever left is the structure of the placement: bit slices of the
-job entries kept together.
+pass.
 
 A fourth probe kept each bit of the job entries in a fence of its own
 (161 fences of 6.48 by 9.72 um at the slices' centroids, the entries'
 registers and the held register of that bit in each): the global placer
 stopped at its first step with GPL-0304 (diverged, step length nan), at
 6.48 by 6.48 um and again at 6.48 by 9.72 um with a smaller initial
-density penalty. Fences this small are not a form that the placer takes;
-fixing the slices' registers in place before global placement is the next
-form to try.
+density penalty. Fences this small are not a form that the placer takes.
+A fifth probe therefore fixed each slice's 65 registers in rows inside its
+slot and placed the rest around them: the slices held together (89.3 um
+of half-perimeter in the flow's placement, 8.3 um here), but the wire grew
+by 26% (546,707 um against 432,330 um for the same probe without slices),
+with M4 at 52% and M5 at 49%. The entries' selects and enables then have
+to reach all 161 slices, which costs more than the slices save. So the
+partition's wire is set by its structure, 64 entries of 161 bits each read
+through a 64-to-1 tree, more than by where the placer puts it: the
+placement levers tried here take off at most 9%, and the route stays near
+four hours on 12 threads. Shortening it further needs a change of that
+structure (a reason for an RTL change after freeze, with this record as
+its report) or a route that runs longer than a working day allows for one
+whole run.
 
 The route stage of edb43c8 then ran its second pass: 3,917 violations
 after 51 min 29 s on 12 threads (6,236 in the same pass at 0.25). The

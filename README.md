@@ -68,9 +68,10 @@ its fix and the figures before and after.
   routed to the end: its detailed route takes four to six hours, and the
   tighter guides of edb43c8 took a fifth off the first pass's violations
   and two fifths off the second's (24,471 and 3,917), but not the time of
-  a pass (36 and 51 minutes on 12 threads). The partition's wire per area is 2.2 times the
-  bank's, mostly the job entries' read mux trees and write broadcast trees,
-  so placement is the next place to shorten it.
+  a pass (36 and 51 minutes on 12 threads). The partition's wire per area
+  is 2.2 times the bank's, set by its 64 job entries of 161 bits read
+  through 64-to-1 trees: placement probes took off at most 9%, and bit
+  slices fixed in place added 26% (runs/closure.rst).
 - The top of record is still the first pass's (e9eaf3a). Top trial 3,
   routed on the clean run's partitions, passed slack, clocks, electrical,
   lvs and drc and missed only goals (the ACK partition's outline), levels
