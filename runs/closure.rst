@@ -719,5 +719,6 @@ whole run.
 The route stage of edb43c8 then ran its second pass: 3,917 violations
 after 51 min 29 s on 12 threads (6,236 in the same pass at 0.25). The
 tighter guides converge faster by count, but each pass still takes 35 to
-50 minutes, so the whole detailed route stays near four hours. It was in
-its third pass when this was written and was not run to the end.
+50 minutes, so the whole detailed route stays near four hours. Its third
+pass left 2,713 violations after 46 min 25 s (4,758 at 0.25). It was in its
+fourth pass when this was written and was not run to the end.

@@ -39,6 +39,7 @@ ack grt, kit guides  b700da0 grt       +33.0  0      +10.0   none               
 ack grt, tight       23e8fcc grt       -67.2  -417   -35.7   none                     Closure
 ack guides repaired  edb43c8 route     +23.4  0      +10.1   24,471                   Closure
 ack route, pass 2    edb43c8 route                           3,917                    Closure
+ack route, pass 3    edb43c8 route                           2,713                    Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells
@@ -51,4 +52,4 @@ memories.
 Route rows give the timing of the guides at SS (hold at FF) and, under
 overflow, the detailed router's violations after the pass named in the
 record; the row "ack guides repaired" counts after the first pass, "ack
-route, pass 2" after the second.
+route, pass 2" and "pass 3" after the second and the third.

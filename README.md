@@ -67,8 +67,8 @@ its fix and the figures before and after.
   on the routed database. The rerun at the frozen outline has not been
   routed to the end: its detailed route takes four to six hours, and the
   tighter guides of edb43c8 took a fifth off the first pass's violations
-  and two fifths off the second's (24,471 and 3,917), but not the time of
-  a pass (36 and 51 minutes on 12 threads). The partition's wire per area
+  and two fifths off the second's and third's (24,471, 3,917 and 2,713),
+  but not the time of a pass (36 to 51 minutes on 12 threads). The partition's wire per area
   is 2.2 times the bank's, set by its 64 job entries of 161 bits read
   through 64-to-1 trees: placement probes took off at most 9%, and bit
   slices fixed in place added 26% (runs/closure.rst).
