@@ -17,6 +17,40 @@ set routed $build/5_route.odb
 set repaired $build/5_repair.odb
 set spef $build/5_route.spef
 
+# The swaps are applied in a session of their own, on the routed database
+# with no global router, since the router's incremental mode, which the
+# timing session needs, routes the nets of swapped cells globally again and
+# drops their detailed wires (48 nets of the ACK partition lost them so).
+# This session swaps by the database alone and checks that every net keeps
+# its wires.
+set swap_file $build/5_repair_swaps.txt
+if {[info exists ::env(REPAIR_APPLY)]} {
+  open_stage 5_route
+  set block [ord::get_db_block]
+  set handle [open $swap_file]
+  set applied 0
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] != 2} {
+      continue
+    }
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "repair: cannot swap $name to $master_name"
+    }
+    $inst swapMaster $master
+    incr applied
+  }
+  close $handle
+  if {![design_is_routed]} {
+    error "repair: the swaps left nets without wires"
+  }
+  puts "repair: $applied swaps applied to the routed database, every net keeps its wires"
+  save_stage 5_repair
+  exit
+}
+
 # Extraction drops the router's patch wires from the database, so it runs
 # in a session of its own, which saves nothing
 if {[info exists ::env(REPAIR_EXTRACT)]} {
@@ -133,10 +167,9 @@ foreach line [split $slew_report \n] {
   }
 }
 
-global_route -end_incremental
-
 # Every change is a flavour swap in place, or the stage stops
 set swaps 0
+set swap_list {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -149,6 +182,7 @@ foreach inst [$block getInsts] {
       error "repair changed $name from $old to $new, which would need new wires"
     }
     incr swaps
+    lappend swap_list [list $name $new]
   }
 }
 if {[dict size $before] != [llength [$block getInsts]]} {
@@ -158,4 +192,7 @@ puts "repair: $swaps cells changed threshold flavour ($swapped_for_slew for slew
 if {[misses]} {
   utl::warn FLW 5 "repair leaves misses on the routed database; sign-off reads them"
 }
-save_stage 5_repair
+set handle [open $swap_file w]
+puts $handle [join $swap_list \n]
+close $handle
+exec env REPAIR_APPLY=1 CORNERS=ss openroad -no_init -no_splash -exit -threads 4 [info script] >@ stdout 2>@ stderr

@@ -722,3 +722,85 @@ tighter guides converge faster by count, but each pass still takes 35 to
 50 minutes, so the whole detailed route stays near four hours. Its third
 pass left 2,713 violations after 46 min 25 s (4,758 at 0.25). It was in its
 fourth pass when this was written and was not run to the end.
+
+ACK partition routed at the frozen outline
+------------------------------------------
+
+The route stage of edb43c8 ran to its end on the build of 502b0e8 (the
+same grt database as above, 12 threads):
+
+===== ========== ==========
+Pass  Violations Elapsed
+===== ========== ==========
+1     24,471     36 min 51 s
+2     3,917      1 h 8 min 58 s
+3     2,713      1 h 4 min 43 s
+4     158        39 min 54 s
+5     19         11 min 7 s
+6     2          7 min 50 s
+7-    1, then 0  about a minute each
+===== ========== ==========
+
+The stage took 16,308 s (4 h 32 min), the guides' repair and pin access
+included, and saved 5_route.odb with 0 violations and no antenna
+violation. The passes were slower than the same passes in the last run
+(51 and 46 min for the second and the third) on an otherwise idle machine
+that ran openroad at about 12.5 cores; the first three passes, which
+route every net again, cost 7 to 13 CPU hours each, the later ones, which
+work only near violations, 1 to 7. The last violation was a metal spacing
+on M4 between the scan net _01447_ and the header memory's pin rd_out[187]
+at its west edge (the report of the tenth pass), which the router's later
+passes cleared.
+
+**The repair stage lost wires.** On the routed database with its extracted
+parasitics the repair stage read setup -1.9 ps at SS, hold +6.9 ps at FF
+and 107 slew misses; it swapped 21 cells' threshold flavour (19 for slew)
+and read setup +5.2 ps, hold +6.9 ps and 93 slew misses (worst 334.5 ps
+against 320 ps, at the job entries' register outputs into the read trees).
+The final stage then stopped: "the design has unrouted nets". A probe
+counted 0 nets without wire in 5_route.odb and 48 in 5_repair.odb, each on
+a swapped cell. The stage opens the global router's incremental mode
+around the swaps, since a swap without its grid crashed
+(GRouteDbCbk::instItermsDirty); global_route -end_incremental then routes
+the nets of the swapped cells globally again and drops their detailed
+wires. The bank never met this, since nothing misses there and the stage
+copies the routed database. Leaving the incremental mode unended (a
+scratch run of the stage) still left 7 nets without wire. The stage now
+decides its swaps in the timing session and applies them in a session of
+its own that opens the routed database without the global router, swaps
+the cells' masters by the database alone and stops unless every net keeps
+its wires. A scratch run of the new stage on the same routed database
+applied the 21 swaps, read the same setup +5.2 ps, hold +6.9 ps and 93 slew
+misses, and left every net with its wires. The routed database,
+5_route.odb, stays as it is, and only the repair stage and those after it
+run again.
+
+The 93 slew misses are register outputs (SDFHx1, which has no larger size
+of the same footprint) and gates in the job entries' read trees: a swap of
+threshold flavour does not reach them, so the electrical check still fails
+on this database. Mending them needs buffers or larger cells on the routed
+database with an incremental detailed route, as an ECO stage.
+
+**A detailed route resumes from a saved database.** A probe on the bank
+(3 threads) routed its grt database with two passes (3,397 then 356
+violations), saved it, and routed the saved database again: its first pass
+started from the saved wires and ended at 270 violations in 8 min 53 s,
+against 10 min 13 s for the fresh first pass. So a route can be resumed
+after a stop, but each resumed run starts the router's schedule again with
+a pass that routes every net, which for the ACK partition costs 35 to 70
+minutes.
+
+**Top on the frozen outline, with a provisional ACK view.** To find faults
+in the top's floorplan early, a scratch build ran the top from floorplan
+to global route against a view of the ACK partition written from its grt
+database with placement parasitics (not a view of record: such views gave
+about 40 ps more clock latency than routed ones). Floorplan, macros, pins,
+grid, placement (516 s), tree (392 s) and global route (403 s) ran without
+error on 4 threads. The guides read setup -4.4 ps at SS and hold -1.6 ps
+at FF (hdr_ready_reg/D), against -2.6 and +8.8 ps for the top trial at
+290d732; these figures only show that the top's flow runs on the frozen
+outline, and the top of record is built on the routed ACK partition's
+views.
+
+The bank's whole run passed again on this build with signoff 1.6d (29
+passed; setup +3.7 ps, hold +6.2 ps).

@@ -40,6 +40,10 @@ ack grt, tight       23e8fcc grt       -67.2  -417   -35.7   none               
 ack guides repaired  edb43c8 route     +23.4  0      +10.1   24,471                   Closure
 ack route, pass 2    edb43c8 route                           3,917                    Closure
 ack route, pass 3    edb43c8 route                           2,713                    Closure
+ack route, frozen    502b0e8 route                           0                        Closure
+ack repair, frozen   502b0e8 repair    +5.2   0      +6.9                             Closure
+top trial, prov. ack 502b0e8 grt       -4.4   -5.5   -1.6    none                     Closure
+bank, signoff 1.6d   502b0e8 signoff   +3.7   0      +6.2    0        0      4,950    Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells

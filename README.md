@@ -29,7 +29,8 @@ is now fixed at the frozen width. Rebuilt on a new machine from an empty
 build folder, the bank and its ECO passed again (6e34ad2). The ACK
 partition's global route now moves long wires off M2 and M3 and its guides
 are repaired for timing before the detailed route (edb43c8), which cut the
-router's first-pass violations by a fifth but not its time; its detailed
+router's first-pass violations by a fifth but not its time. At the frozen
+outline it routed to 0 violations in 4 h 32 min on 12 threads; its detailed
 route is still the step that keeps a whole run from fitting in one working
 day (runs/closure.rst, "ACK partition's detailed route time"). A top routed on the
 clean run's partitions (trial 3) passed slack, clocks, electrical, lvs and
@@ -45,7 +46,7 @@ its fix and the figures before and after.
 | clk_core at 943.4 ps, setup at SS | no violation | bank +3.7 ps (ECO +3.5 ps); ACK -35.4 ps; top trial 3 +3.0 ps | bank, bank ECO and ACK whole runs in the clean make signoff at 350c9e6; top trial 3's whole run at e344128's flow on those partitions (runs/closure.rst) |
 | Hold at FF | no violation | bank +6.2 ps (ECO +6.7 ps); ACK +7.2 ps; top trial 3 +2.1 ps | same runs |
 | ACK hold buffers | fewer than 2,000 | 1,399 after the tree and 281 at global route (11,400 in the first pass) | ACK at 350c9e6 |
-| ACK detailed route | converges, no cap on passes | 0 violations after ten passes, 5 h 47 min on 7 threads; at edb43c8 the first pass took 35 min 43 s on 12 threads (24,471 violations against 29,883) | clean make signoff at 350c9e6; route stage at edb43c8 |
+| ACK detailed route | converges, no cap on passes | 0 violations after ten passes, 5 h 47 min on 7 threads; at the frozen outline 0 violations, 4 h 32 min on 12 threads (24,471 after the first pass) | clean make signoff at 350c9e6; route stage of edb43c8 on the build of 502b0e8 |
 | Flat timing, both levels, extracted parasitics | no violation | setup -30.5 ps at SS func (the ACK partition's own path); hold +2.1 ps at FF func, passes everywhere | scripts/flat_timing.py on top trial 3 |
 | Descriptors per 1,000 cycles | at least 1000 | 1000 | bench workload, bank whole run a2e0b5c |
 | Descriptor-to-verdict latency | at most 16 cycles | 14 for all 500 descriptors of pass, drop and tarpit traffic | scripts/latency.py, clean make signoff at 350c9e6 |
@@ -62,16 +63,19 @@ its fix and the figures before and after.
 
 - The ACK partition misses setup (-35.4 ps at SS), the slew bar (20 pins,
   0.3558 ns) and its die area (17,544 um2) in its whole run at 350c9e6.
-  The outline is fixed at the frozen width; global route repairs setup with
-  a margin of 45 ps and slew with 20%; a new stage swaps threshold flavours
-  on the routed database. The rerun at the frozen outline has not been
-  routed to the end: its detailed route takes four to six hours, and the
-  tighter guides of edb43c8 took a fifth off the first pass's violations
-  and two fifths off the second's and third's (24,471, 3,917 and 2,713),
-  but not the time of a pass (36 to 51 minutes on 12 threads). The partition's wire per area
-  is 2.2 times the bank's, set by its 64 job entries of 161 bits read
-  through 64-to-1 trees: placement probes took off at most 9%, and bit
-  slices fixed in place added 26% (runs/closure.rst).
+  Its rerun at the frozen outline (die 17,424.8 um2) routed to 0
+  violations in 4 h 32 min on 12 threads (build of 502b0e8), and the repair
+  stage read setup +5.2 ps and hold +6.9 ps on it after threshold swaps,
+  with 93 slew misses left (worst 334.5 ps, register outputs and read-tree
+  gates of the job entries). That repair stage dropped the detailed wires
+  of 48 nets through the global router's incremental mode, so the final
+  stage stopped and no whole run of the partition was made; the swaps are
+  now applied in a session without the router (flow/repair.tcl). The slew
+  misses need buffers or larger cells with an incremental route, as an ECO
+  stage on the routed database. The partition's wire per area is 2.2 times
+  the bank's, set by its 64 job entries of 161 bits read through 64-to-1
+  trees, and its detailed route alone takes about four and a half hours
+  (runs/closure.rst, "ACK partition routed at the frozen outline").
 - The top of record is still the first pass's (e9eaf3a). Top trial 3,
   routed on the clean run's partitions, passed slack, clocks, electrical,
   lvs and drc and missed only goals (the ACK partition's outline), levels
