@@ -804,3 +804,16 @@ views.
 
 The bank's whole run passed again on this build with signoff 1.6d (29
 passed; setup +3.7 ps, hold +6.2 ps).
+
+**The ACK partition's whole run at the frozen outline** (build of 378da8c,
+repair, final and abstract stages run again with the fixed repair stage;
+runs/signoff_frl_ack.txt): SIGNOFF FAIL with 24 checks passed. Setup +5.2
+ps at SS and hold +6.9 ps at FF (slack passes; its pending row is gone),
+die area 17,425 um2 (goals pass), routing 0 violations, drc, lvs, ir
+(0.28%), equivalence and the bench pass. Open or
+failing: electrical, slew over 0.32 ns on 93 pins at SS (worst
+u_jobs.entry[7].job[61]_reg/SI 0.4854 ns); clocks, clock slew 310.21 ps at
+TT on 10 of 12,035 clock pins (u_jobs.entry[50].job[66]_reg/CLK, one job
+entry's gated branch), not yet diagnosed; record, since the figures moved
+(wire 522,782 um, 50,760 timed endpoints). The layout picture is
+runs/frl_ack_route.png.

@@ -44,6 +44,7 @@ ack route, frozen    502b0e8 route                           0                  
 ack repair, frozen   502b0e8 repair    +5.2   0      +6.9                             Closure
 top trial, prov. ack 502b0e8 grt       -4.4   -5.5   -1.6    none                     Closure
 bank, signoff 1.6d   502b0e8 signoff   +3.7   0      +6.2    0        0      4,950    Closure
+ack sign-off, frozen 378da8c signoff   +5.2   0      +6.9    0        0      9,997    Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells

@@ -69,8 +69,11 @@ its fix and the figures before and after.
   with 93 slew misses left (worst 334.5 ps, register outputs and read-tree
   gates of the job entries). That repair stage dropped the detailed wires
   of 48 nets through the global router's incremental mode, so the final
-  stage stopped and no whole run of the partition was made; the swaps are
-  now applied in a session without the router (flow/repair.tcl). The slew
+  stage stopped; the swaps are now applied in a session without the
+  router (flow/repair.tcl). The partition's whole run on that build (378da8c)
+  passed slack (+5.2 ps setup, +6.9 ps hold), goals, routing, drc and lvs,
+  and failed electrical (93 slew pins), clocks (clock slew 310 ps at TT on
+  10 pins of one job entry's gated branch) and record. The slew
   misses need buffers or larger cells with an incremental route, as an ECO
   stage on the routed database. The partition's wire per area is 2.2 times
   the bank's, set by its 64 job entries of 161 bits read through 64-to-1
