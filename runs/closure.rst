@@ -814,6 +814,9 @@ die area 17,425 um2 (goals pass), routing 0 violations, drc, lvs, ir
 failing: electrical, slew over 0.32 ns on 93 pins at SS (worst
 u_jobs.entry[7].job[61]_reg/SI 0.4854 ns); clocks, clock slew 310.21 ps at
 TT on 10 of 12,035 clock pins (u_jobs.entry[50].job[66]_reg/CLK, one job
-entry's gated branch), not yet diagnosed; record, since the figures moved
+entry's gated branch): a probe found that branch's leaf net
+(clknet_1_1__leaf_u_jobs.entry[50].entry_clock_clone6) with 13 sinks
+spread over 68 um, driven by one BUFx12f, so the tree's clustering of that
+entry's cloned gate needs a bound on the leaf's span; record, since the figures moved
 (wire 522,782 um, 50,760 timed endpoints). The layout picture is
 runs/frl_ack_route.png.
