@@ -17,7 +17,7 @@ STAGE := $(PYTHON) scripts/stage.py
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 stage_env = env DESIGN=$(1) BUILD=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) TMPDIR=/tmp
 
-.PHONY: test lint libs check-frl_bank $(foreach level,$(LEVELS),synth-$(level) synth-timing-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) repair-$(level) final-$(level) bench-$(level) early-$(level) abstract-$(level))
+.PHONY: test lint libs check-frl_bank $(foreach level,$(LEVELS),synth-$(level) synth-timing-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) repair-$(level) final-$(level) bench-$(level) early-$(level) abstract-$(level)) fix-frl_ack
 .DELETE_ON_ERROR:
 
 # Continuous integration
@@ -132,6 +132,18 @@ $(foreach level,$(LEVELS),repair-$(level)): repair-%: route-%
 	@$(STAGE) --stamp build/$*/repair.stamp --log build/$*/repair.log \
 	  --inputs build/$*/5_route.odb flow/repair.tcl $(PHYSICAL_INPUTS) $(call level_inputs,$*) $(call CONSTRAINTS,$*) --outputs build/$*/5_repair.odb \
 	  -- $(call stage_env,$*) CORNERS="ss ff" openroad -no_init -no_splash -exit -threads $(call route_threads,$*) flow/repair.tcl
+
+# Electrical fix on the routed database (flow/fix.tcl): the ACK partition's
+# routed runs read slew misses at the job entries' register outputs and
+# one clock leaf over the clock slew bar, which threshold swaps do not
+# reach. New buffers and split clock leaves are placed with every other
+# cell locked, and their nets routed again. Its first runs did not converge
+# (runs/closure.rst), so the final stage still starts from the repaired
+# database and this stage stands apart from the chain.
+fix-frl_ack: repair-frl_ack
+	@$(STAGE) --stamp build/frl_ack/fix.stamp --log build/frl_ack/fix.log \
+	  --inputs build/frl_ack/5_repair.odb flow/fix.tcl $(PHYSICAL_INPUTS) $(call CONSTRAINTS,frl_ack) --outputs build/frl_ack/5_fix.odb \
+	  -- $(call stage_env,frl_ack) CORNERS="ss ff" openroad -no_init -no_splash -exit -threads $(call route_threads,frl_ack) flow/fix.tcl
 
 $(foreach level,$(LEVELS),final-$(level)): final-%: repair-%
 	@$(call physical_stage,$*,final,build/$*/5_repair.odb,$(call FINAL_OUTPUTS,$*),$(call CONSTRAINTS,$*) flow/layout_image.py $(if $(filter frl_top,$*),$(ABSTRACTS) $(PARTITION_GDS)))

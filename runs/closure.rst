@@ -820,3 +820,45 @@ spread over 68 um, driven by one BUFx12f, so the tree's clustering of that
 entry's cloned gate needs a bound on the leaf's span; record, since the figures moved
 (wire 522,782 um, 50,760 timed endpoints). The layout picture is
 runs/frl_ack_route.png.
+
+Top of record on the frozen ACK outline, and the ACK fix stage
+--------------------------------------------------------------
+
+**Top.** On the ACK partition's views from its routed run at the frozen
+outline (build of 4a798e1), the top's detailed route converged to 0
+violations in 27 min on 12 threads; the repair stage read setup +7.1 ps at
+SS, hold +4.7 ps at FF and no slew miss, so the routed database passed on
+unchanged. Its whole run (runs/signoff_frl_top.txt, recorded with
+--record): SIGNOFF FAIL with 26 checks passed, setup +18.9 ps, hold +4.7 ps,
+die area 77,529 um2 (goals pass), drc, lvs, IR, electrical, equivalence,
+bench, coverage and mutants pass. Failed: clocks, clock slew 68.2 ps at TT
+on job_valid_reg/CLK (1 of 5,319 pins). A probe found that register's clock
+net (net2963) with one sink, driven by wire2965 (BUFx6f), a repeater that
+the global route stage's repair_design put on the clock path, 87 um west
+of the register. The levels check stays open on the ACK partition's run.
+The layout picture is runs/frl_top_route.png.
+
+**Flat timing** on this build (runs/flat_timing.txt): setup +3.7 ps at SS
+func, so the ACK partition's former -30.5 ps is gone; hold at FF func
+-2.3 ps (TNS -17.5 ps) on the top's own paths from desc_data to
+u_descriptor_input.spare_data, where the top alone reads about +4.7 ps:
+the top's clock arrivals move by about 7 ps between the partitions' views
+and the flat netlist. The top needs that much more hold margin.
+
+**ACK fix stage** (flow/fix.tcl, `make fix-frl_ack`). The stage extracts the
+repaired database, lists the clock leaves with a sink over 55 ps at TT
+(entry 36's clone at 60.1 ps and entry 50's at 310.2 ps), splits each by
+place onto copies of its driver fed from the driver's input (four groups:
+three new BUFx12f), then runs repair_design with a 25% slew margin (172
+nets found, 126 buffers in 161 nets, 17 cells resized), legalises only the
+new and resized cells and routes their nets again. Attempt 1 (277 nets)
+stopped in the router's third pass on DRT-1231, pins without access point
+on two untouched flops (u_jobs.entry[56].job[154]_reg/SE,
+u_jobs.entry[63].job[120]_reg/D), after 4,677 and 1,930 violations.
+Attempt 2 also rerouted the nets of the 471 cells that abut new or resized
+ones (1,689 nets) and retries on DRT-1231; its passes read 11,765, 2,256,
+13,974, 4,454, 4,199, 2,290, 2,200, then 2,199 in each of the next 60
+passes, and it was stopped as not converging. The final stage therefore
+still starts from the repaired database, and the stage stands apart from
+the chain. The next attempt has to read the router's report of the 2,199
+markers (where they sit against the new cells) before it runs again.

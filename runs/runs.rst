@@ -45,6 +45,10 @@ ack repair, frozen   502b0e8 repair    +5.2   0      +6.9                       
 top trial, prov. ack 502b0e8 grt       -4.4   -5.5   -1.6    none                     Closure
 bank, signoff 1.6d   502b0e8 signoff   +3.7   0      +6.2    0        0      4,950    Closure
 ack sign-off, frozen 378da8c signoff   +5.2   0      +6.9    0        0      9,997    Closure
+top route, frozen ack 4a798e1 route                           0                        Closure
+top of record        4a798e1 signoff   +18.9  0      +4.7    0        0               Closure
+flat, top of record  4a798e1 flat      +3.7   0      -2.3                             Closure
+ack fix, attempt 2   4a798e1 fix                             2,199                    Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells

@@ -37,25 +37,6 @@ frl_bank,setup_slack_ns,0.003716
 frl_bank,synth_cells,14188
 frl_bank,timed_endpoints,12744
 frl_bank,wire_length_um,128446
-frl_top,bench_ack_lane_interval_cycles,8
-frl_top,bench_cycles,44355
-frl_top,bench_desc_per_kcycle,1000
-frl_top,bench_verdict_latency_cycles,14
-frl_top,bench_workload_end_ns,33091.9
-frl_top,bench_workload_start_ns,14212.9
-frl_top,cell_area_um2,3517.22
-frl_top,core_area_um2,75019.1
-frl_top,die_area_um2,77529.1
-frl_top,excepted_endpoints,268
-frl_top,exceptions,8
-frl_top,hold_slack_ns,-0.027396
-frl_top,max_delays_ns,18.9434
-frl_top,period_ns,0.9434
-frl_top,power_mw,258.475
-frl_top,setup_slack_ns,-0.055379
-frl_top,synth_cells,13834
-frl_top,timed_endpoints,23680
-frl_top,wire_length_um,208360
 frl_bank_eco,bench_ack_lane_interval_cycles,8
 frl_bank_eco,bench_cycles,44355
 frl_bank_eco,bench_desc_per_kcycle,1000
@@ -75,3 +56,22 @@ frl_bank_eco,setup_slack_ns,0.003482
 frl_bank_eco,synth_cells,14165
 frl_bank_eco,timed_endpoints,12744
 frl_bank_eco,wire_length_um,128660
+frl_top,bench_ack_lane_interval_cycles,8
+frl_top,bench_cycles,44355
+frl_top,bench_desc_per_kcycle,1000
+frl_top,bench_verdict_latency_cycles,14
+frl_top,bench_workload_end_ns,33091.9
+frl_top,bench_workload_start_ns,14212.9
+frl_top,cell_area_um2,3543.29
+frl_top,core_area_um2,75019.1
+frl_top,die_area_um2,77529.1
+frl_top,excepted_endpoints,352
+frl_top,exceptions,12
+frl_top,hold_slack_ns,0.004665
+frl_top,max_delays_ns,18.9434
+frl_top,period_ns,0.9434
+frl_top,power_mw,277.612
+frl_top,setup_slack_ns,0.018897
+frl_top,synth_cells,13834
+frl_top,timed_endpoints,23636
+frl_top,wire_length_um,204247

@@ -79,14 +79,23 @@ its fix and the figures before and after.
   the bank's, set by its 64 job entries of 161 bits read through 64-to-1
   trees, and its detailed route alone takes about four and a half hours
   (runs/closure.rst, "ACK partition routed at the frozen outline").
-- The top of record is still the first pass's (e9eaf3a). Top trial 3,
-  routed on the clean run's partitions, passed slack, clocks, electrical,
-  lvs and drc and missed only goals (the ACK partition's outline), levels
-  (the ACK partition's run) and record; it is rebuilt once the ACK partition
-  is routed at the frozen outline. The top with the ECO bank, the hand-off
-  of complete views and release 1.0 wait for that.
-- Flat timing misses setup by 30.5 ps on the ACK partition's own path, the
-  same miss as in the partition's run.
+- The top of record is now routed on the frozen ACK outline (build of
+  4a798e1, runs/signoff_frl_top.txt): setup +18.9 ps, hold +4.7 ps, goals,
+  drc, lvs, IR and electrical pass; it fails clocks on one pin (clock slew
+  68.2 ps at TT on job_valid_reg/CLK, behind a repeater that global-route
+  repair put on the clock path), and levels stays open on the ACK
+  partition's run. The top with the ECO bank has not been run on this
+  build, and release 1.0 waits. The bank and the bank ECO passed
+  `signoff run --release` (runs/release_frl_bank.txt,
+  runs/release_frl_bank_eco.txt).
+- Flat timing on that build passes setup (+3.7 ps at SS func) and misses
+  hold by 2.3 ps at FF func on the top's own input paths (desc_data into
+  u_descriptor_input), where the top alone reads +4.7 ps.
+- The ACK fix stage (flow/fix.tcl, `make fix-frl_ack`) buffers the slew
+  misses and splits the slow clock leaves on the routed database, but its
+  detailed route has not converged (2,199 violations unchanged over 60
+  passes), so it is not yet in the chain (runs/closure.rst, "Top of record
+  on the frozen ACK outline, and the ACK fix stage").
 - `signoff run` cannot judge the top ECO's [frozen] table: the ECO top's
   database is, byte for byte, the frozen top's (the ECO changes no pin or
   outline of the bank), and signoff stops that check with "frozen.start is
@@ -97,7 +106,8 @@ its fix and the figures before and after.
   3 otherwise passed 27 checks, drc and lvs among them.
 - Repeated code that the duplicates tool finds and that is not yet shared:
   the timing report block of flow/cts.tcl, grt.tcl and final.tcl, the
-  router block of eco/bank_eco.tcl and flow/route.tcl, the tree net search
+  router block of eco/bank_eco.tcl, flow/route.tcl and flow/fix.tcl (and the
+  timing summary of flow/fix.tcl and repair.tcl), the tree net search
   of flow/top_clock.tcl and flow/cts.tcl, and the clock and reset block of
   the latency bench and the main bench. Sharing the flow's blocks through
   flow/platform.tcl reruns every stage of every level, so it waits for a
