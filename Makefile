@@ -65,8 +65,12 @@ $(foreach level,$(LEVELS),synth-timing-$(level)): synth-timing-%: synth-%
 # The physical scripts share flow/platform.tcl and flow/scan.tcl. The top's
 # floorplan also reads the partitions' abstracts.
 PHYSICAL_INPUTS := flow/platform.tcl flow/scan.tcl flow/clock_gates.tcl
-# The top's own grid and clock tree, read by the top's stages alone
-TOP_INPUTS := flow/top_pdn.tcl flow/top_clock.tcl
+# The top's own grid and clock tree, read by the top's stages alone, and
+# the partitions' views, which every stage of the top reads: a stage that
+# times the top must run again when a partition's timing view changes, even
+# where the floorplan comes out the same.
+PARTITION_VIEWS := $(foreach partition,frl_bank frl_ack,$(foreach file,lef ss.lib tt.lib ff.lib,build/$(partition)/$(partition).$(file)))
+TOP_INPUTS := flow/top_pdn.tcl flow/top_clock.tcl $(PARTITION_VIEWS)
 level_inputs = $(if $(filter frl_top,$(1)),$(TOP_INPUTS))
 CONSTRAINTS = constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/frl_common.sdc constraints/frl_async.sdc
 ABSTRACTS := $(foreach partition,frl_bank frl_ack,build/$(partition)/$(partition).lef build/$(partition)/$(partition).ss.lib)
@@ -97,12 +101,14 @@ late_stage = $(STAGE) --stamp build/$(1)/$(2).stamp --log build/$(1)/$(2).log \
   --inputs $(3) flow/$(2).tcl $(PHYSICAL_INPUTS) $(call level_inputs,$(1)) $(call CONSTRAINTS,$(1)) $(5) --outputs $(4) \
   -- $(call stage_env,$(1)) CORNERS="ss ff" $(OPENROAD) flow/$(2).tcl
 
+# The top's repairs give its data inputs a hold margin (flow/top_hold.tcl)
+hold_inputs = $(if $(filter frl_top,$(1)),flow/top_hold.tcl)
 $(foreach level,$(LEVELS),cts-$(level)): cts-%: place-%
-	@$(call late_stage,$*,cts,build/$*/2_place.odb,build/$*/3_cts.odb)
+	@$(call late_stage,$*,cts,build/$*/2_place.odb,build/$*/3_cts.odb,$(call hold_inputs,$*))
 
 # Global route with repair and antenna diodes
 $(foreach level,$(LEVELS),grt-$(level)): grt-%: cts-%
-	@$(call late_stage,$*,grt,build/$*/3_cts.odb,build/$*/4_grt.odb)
+	@$(call late_stage,$*,grt,build/$*/3_cts.odb,build/$*/4_grt.odb,$(call hold_inputs,$*))
 
 # Detailed route, on more threads: the router scales with them. The ACK
 # partition and the top route with nothing beside them and on the critical
@@ -137,16 +143,21 @@ $(foreach level,$(LEVELS),repair-$(level)): repair-%: route-%
 # routed runs read slew misses at the job entries' register outputs and
 # one clock leaf over the clock slew bar, which threshold swaps do not
 # reach. New buffers and split clock leaves are placed with every other
-# cell locked, and their nets routed again. Its first runs did not converge
-# (runs/closure.rst), so the final stage still starts from the repaired
-# database and this stage stands apart from the chain.
+# cell locked, and their nets routed again. The ACK partition's final stage
+# starts from the fixed database.
 fix-frl_ack: repair-frl_ack
 	@$(STAGE) --stamp build/frl_ack/fix.stamp --log build/frl_ack/fix.log \
 	  --inputs build/frl_ack/5_repair.odb flow/fix.tcl $(PHYSICAL_INPUTS) $(call CONSTRAINTS,frl_ack) --outputs build/frl_ack/5_fix.odb \
 	  -- $(call stage_env,frl_ack) CORNERS="ss ff" openroad -no_init -no_splash -exit -threads $(call route_threads,frl_ack) flow/fix.tcl
 
-$(foreach level,$(LEVELS),final-$(level)): final-%: repair-%
+final-frl_bank final-frl_top: final-%: repair-%
 	@$(call physical_stage,$*,final,build/$*/5_repair.odb,$(call FINAL_OUTPUTS,$*),$(call CONSTRAINTS,$*) flow/layout_image.py $(if $(filter frl_top,$*),$(ABSTRACTS) $(PARTITION_GDS)))
+
+final-frl_ack: fix-frl_ack
+	@$(STAGE) --stamp build/frl_ack/final.stamp --log build/frl_ack/final.log \
+	  --inputs build/frl_ack/5_fix.odb flow/final.tcl $(PHYSICAL_INPUTS) $(call CONSTRAINTS,frl_ack) flow/layout_image.py \
+	  --outputs $(call FINAL_OUTPUTS,frl_ack) \
+	  -- $(call stage_env,frl_ack) ROUTED=5_fix $(OPENROAD) flow/final.tcl
 
 # Views of a level: LEF, and Liberty of the routed level with its extracted
 # parasitics, one session a corner. The top uses the partitions'; the

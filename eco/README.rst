@@ -69,11 +69,7 @@ signoff-eco   The whole sign-off runs of signoff/frl_bank_eco.toml and
               signoff/frl_top_eco.toml, in build/signoff/frl_bank_eco and
               build/signoff/frl_top_eco
 eco-checks    Scan flush, four-state reset simulation (of the patched
-              RTL), flat timing and the target check on the ECO build,
-              and the comparison of the ECO top's database with the
-              frozen top's (eco-top-frozen, with its bad case), which
-              stands in for the top's [frozen] table: signoff stops that
-              check when the two are the same layout
+              RTL), flat timing and the target check on the ECO build
 ============= ===========================================================
 
 ``make signoff`` runs signoff-eco and eco-checks after the frozen levels'

@@ -151,26 +151,10 @@ signoff-frl_top_eco: eco-frl_top signoff-frl_bank_eco signoff-frl_ack
 # The project's own checks on the ECO build: scan flush of the ECO bank and
 # of the top that holds it, the four-state reset simulation of the patched
 # RTL, flat timing of the ECO levels, and the targets with the ECO runs'
-# IR drops, and the top's frozen layout.
-.PHONY: eco-checks eco-scan-flush eco-reset-x eco-flat-timing eco-check-targets eco-top-frozen eco-top-frozen-case
+# IR drops.
+.PHONY: eco-checks eco-scan-flush eco-reset-x eco-flat-timing eco-check-targets
 
-eco-checks: eco-scan-flush eco-reset-x eco-flat-timing eco-check-targets eco-top-frozen eco-top-frozen-case
-
-# The top keeps its frozen layout byte for byte, since the ECO changes no
-# pin or outline of the bank. signoff stops its frozen check on that
-# ("frozen.start is the final layout itself"; signoff/pending,
-# frl_top_eco:frozen), so this comparison stands in for it: the ECO top's
-# database is the frozen top's, which keeps every item that the [frozen]
-# table names. Its bad case compares the frozen top with another layout,
-# the ECO bank's, and must fail.
-eco-top-frozen: eco-frl_top
-	cmp $(ECO_DIR)/frozen/frl_top.odb $(ECO_TOP)/6_final.odb
-	@echo "eco-top-frozen: the ECO top's database is the frozen top's"
-
-eco-top-frozen-case: eco-frl_top
-	@if cmp -s $(ECO_DIR)/frozen/frl_top.odb $(ECO_BANK)/6_final.odb; then \
-	  echo "eco-top-frozen-case: a different layout compared equal"; exit 1; fi
-	@echo "eco-top-frozen-case: a different layout differs, as it must"
+eco-checks: eco-scan-flush eco-reset-x eco-flat-timing eco-check-targets
 
 eco-scan-flush: eco-frl_top
 	$(PYTHON) scripts/scan_flush.py frl_bank --netlist $(ECO_BANK)/6_final.v

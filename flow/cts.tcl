@@ -165,6 +165,10 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
+if {$design eq "frl_top"} {
+  source [file join $flow_dir top_hold.tcl]
+  tighten_input_hold
+}
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency

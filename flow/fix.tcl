@@ -35,6 +35,12 @@ set clock_list $build/5_fix_clock_nets.txt
 set clock_slew_target 55.0
 # Data slew: repair_design's margin under the 0.32 ns bar
 set slew_margin 25
+# Setup and hold margins of the timing repair, in ps
+set setup_margin 10
+set hold_margin 10
+# Buffers that the repairs of this stage leave out
+set weak_buffers {BUFx2_ASAP7* BUFx3_ASAP7* BUFx4_ASAP7* BUFx4f_ASAP7* BUFx5_ASAP7*}
+set hold_buffers {HB*xp67_ASAP7*}
 
 # Session 1: extraction of the repaired database. Extraction drops the
 # router's patch wires from the database, so it runs in a session of its
@@ -74,10 +80,92 @@ if {[info exists ::env(FIX_CLOCKS)]} {
   exit
 }
 
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 proc run_session {variable value threads} {
   exec env $variable=$value CORNERS=[expr {$variable eq "FIX_CLOCKS" ? "tt" : "ss"}] \
     openroad -no_init -no_splash -exit -threads $threads [info script] >@ stdout 2>@ stderr
 }
+# Session 4 and on: the detailed route of the fixed database, each in a
+# session of its own. The router can stop on DRT-1231, a pin without access
+# point, on a net that the fix did not touch (u_jobs.entry[56].job[154]_reg/SE
+# in the first run, u_jobs.entry[24].job[63]_reg/SE in the seventh). That
+# net then loses its wires and the route starts again. Started again in the
+# same session, the router stalled twice at the count that it had reached
+# when it stopped (2,199 violations over 60 passes in the second run, 327 in
+# the seventh), so each new start is a new session on the saved database,
+# up to three.
+if {[info exists ::env(FIX_ROUTE)]} {
+  set attempt $::env(FIX_ROUTE)
+  open_stage 5_fix_unrouted
+  set block [ord::get_db_block]
+  set top_layer [expr {$design in $partitions ? "M6" : "M7"}]
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set drc $build/5_fix_drc.rpt
+  file delete $drc
+  set route_args [list -output_drc $drc -drc_report_iter_step 10 -verbose 1]
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$attempt >= 3 || $pins eq {}} {
+      error "fix: detailed route failed: $message"
+    }
+    set nets {}
+    foreach {match pin} $pins {
+      set pin [string map {\\ {}} $pin]
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$split - 1}]]]]
+      }
+      if {$inst eq "NULL"} {
+        error "fix: no instance for $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      lappend nets [$net getName]
+    }
+    puts "fix: route attempt $attempt stopped on pins without access point; their nets [join $nets {, }] lose their wires"
+    destroy_wires $nets
+    save_stage 5_fix_unrouted
+    run_session FIX_ROUTE [expr {$attempt + 1}] [ord::thread_count]
+    exit
+  }
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas -iterations 1
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $build/5_fix_antennas.rpt
+
+  set violations 0
+  if {[file exists $drc]} {
+    set handle [open $drc]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  puts "fix: $violations routing violations"
+  if {$violations > 0} {
+    save_stage 5_fix_failed
+    error "the fix's detailed route leaves $violations violations, see $drc"
+  }
+  if {![design_is_routed]} {
+    save_stage 5_fix_failed
+    error "the fix leaves nets without wires"
+  }
+  file delete $build/5_fix_unrouted.odb
+  save_stage 5_fix
+  exit
+}
+
 run_session FIX_EXTRACT $spef 4
 run_session FIX_CLOCKS 1 1
 
@@ -122,6 +210,25 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 set touched {}
+
+# Non-default rules off every net. The tree builder gives its nets a rule of
+# double spacing, and the detailed router, started on the routed database,
+# then reads the routed clock wires against that spacing: with no cell or
+# net changed, one pass of it found 755 violations a third of the way
+# through the partition, most of them between clock wires and the M2 supply
+# rails. The first run of this stage stopped on pins without access point,
+# and the second stalled at 2,199 violations, 1,840 of them on clock nets.
+# With the rules taken off, the same pass found none. Sign-off holds a net
+# with a non-default rule to the LEF's spacing, so the routed clock wires
+# stay legal as they are.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "fix: non-default rule taken off $ndr_nets nets"
 
 global_route -start_incremental
 
@@ -241,8 +348,30 @@ global_connect
 report_misses "clock leaves split"
 
 # Data slew
+# The repairs read the extracted parasitics, in which a net that they add
+# has no wire. The third run of this stage let repair_design choose any
+# buffer, and on that reading it buffered long nets with small ones
+# (wire9162, BUFx3, drove 25.9 fF against its limit of 23.0 fF with 0.63 ns
+# of slew; wire9147, BUFx3 behind a BUFx10, cost 33 ps of setup, -27.8 ps at
+# SS). A buffer that these repairs add is therefore at least a BUFx6f, whose
+# drive does not depend on that reading. The global route's parasitics
+# would give new nets their wires, but repair_design stops on them in this
+# session (EST-0104, inconsistent parasitics state), since the routes come
+# from the database's guides and not from a global route of the session.
+# The kit's hold buffers (HB*xp67), which the flow frees for hold repair,
+# are left out of the slew repair as well: with the small buffers barred
+# and those free, the sixth run's repair_design took HB1xp67 for 117 of
+# its 126 buffers.
+set_dont_use [concat $weak_buffers $hold_buffers]
 repair_design -slew_margin $slew_margin
+unset_dont_use $hold_buffers
 report_misses "data slew repaired"
+
+# Timing on the same reading
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $weak_buffers
+report_misses "timing repaired"
 
 # Only the new and the resized cells move
 set added {}
@@ -320,70 +449,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "fix: $neighbours cells abut the new and resized ones"
-proc destroy_wires {names} {
-  set block [ord::get_db_block]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
 destroy_wires [dict keys $touched]
 puts "fix: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build/5_fix_congestion.rpt
-
-set drc $build/5_fix_drc.rpt
-set route_args [list -output_drc $drc -drc_report_iter_step 10 -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {$attempt > 3 || $pins eq {}} {
-    error "fix: detailed route failed: $message"
-  }
-  set nets {}
-  foreach {match pin} $pins {
-    set pin [string map {\\ {}} $pin]
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$split - 1}]]]]
-    }
-    if {$inst eq "NULL"} {
-      error "fix: no instance for $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    lappend nets [$net getName]
-  }
-  puts "fix: route attempt $attempt stopped on pins without access point; their nets [join $nets {, }] lose their wires"
-  destroy_wires $nets
-}
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -iterations 1
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $build/5_fix_antennas.rpt
-
-set violations 0
-if {[file exists $drc]} {
-  set handle [open $drc]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-puts "fix: $violations routing violations"
-if {$violations > 0} {
-  save_stage 5_fix_failed
-  error "the fix's detailed route leaves $violations violations, see $drc"
-}
-if {![design_is_routed]} {
-  save_stage 5_fix_failed
-  error "the fix leaves nets without wires"
-}
 
 # Record of the cells that the fix added or resized
 set handle [open $build/5_fix_cells.txt w]
@@ -394,4 +462,7 @@ foreach inst $resized {
   puts $handle "resized [$inst getName] [dict get $before [$inst getName]] [[$inst getMaster] getName]"
 }
 close $handle
-save_stage 5_fix
+
+# The detailed route runs in a session of its own
+save_stage 5_fix_unrouted
+run_session FIX_ROUTE 1 [ord::thread_count]

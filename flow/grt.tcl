@@ -6,6 +6,10 @@ open_stage 3_cts
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
+if {$design eq "frl_top"} {
+  source [file join $flow_dir top_hold.tcl]
+  tighten_input_hold
+}
 
 # Partitions route signals on M2 to M6, the top on M2 to M7. The kit's
 # layer adjustment, as at placement

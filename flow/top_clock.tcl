@@ -13,7 +13,8 @@ clock_tree_synthesis -dont_use_dummy_load -sink_clustering_enable -repair_clock_
 # slew at TT against the bar of 60 ps). Each such register is moved: a port
 # register more than LIMIT from the port registers' mean arrival, with the
 # mean as its target, and a free register more than far_register_um from
-# its driver, with its own arrival as its target.
+# its driver, with the arrival of the registers near that driver as its
+# target.
 #
 # Registers that choose the same tap share a pair of buffers: a driver at
 # the tap, on the tap's net, and a buffer at the registers' centre, so that
@@ -134,7 +135,7 @@ proc balance_port_registers {root limit} {
         continue
       }
       set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-      dict set movers [$inst getName] [list $inst $arrival $arrival]
+      dict set movers [$inst getName] [list $inst $arrival [leaf_arrival $net $driver]]
       incr far
     }
   }
@@ -293,6 +294,37 @@ proc balance_port_registers {root limit} {
       [[lindex $tap 0] getName] [llength $insts] [group_arrival $insts] $target]
   }
   puts "cts: $moved registers moved of $late port registers ([llength $arrivals] in all) more than $limit ps from the mean and $far registers more than $::far_register_um um from their buffer"
+}
+
+# Mean arrival at the register clock pins of a leaf net that lie within
+# far_register_um of its driver: the arrival that the tree builder meant for
+# the leaf. A far register's own arrival carries the long wire to it (68 ps
+# of 718.5 ps for job_valid_reg, 185 um from its leaf buffer), and with that
+# as its target no tap came within 30 ps of it, so it stayed on the long wire
+# and the global route stage's repair put a repeater on the clock net (68.2
+# ps of clock slew at TT in the top's whole run). The driver's own arrival
+# stands in where no register lies near.
+proc leaf_arrival {net driver} {
+  lassign [iterm_centre $driver] x y
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [iterm_centre $iterm] x0 y0
+    if {[microns [expr {abs($x - $x0) + abs($y - $y0)}]] > $::far_register_um} {
+      continue
+    }
+    set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    return [get_property $pin arrival_max_rise]
+  }
+  return [expr {$total / $count}]
 }
 
 # Arrival at each tap's pin, "" where there is none

@@ -15,9 +15,12 @@ gds = "build/eco/build/frl_top/6_final.gds"
 # The ECO changes no pin and no outline of the bank (make eco-frl_top
 # compares the two LEFs), and the frozen routed top meets timing against
 # the ECO bank's views (eco/top_eco.tcl), so the top keeps its own cells,
-# places, wires and netlist. Its GDS takes in the ECO bank's.
+# places, wires and netlist. Its GDS takes in the ECO bank's. The ECO starts
+# from the frozen top's routed and repaired database (make eco-frl_top copies
+# it to build/eco/build/frl_top/5_frozen.odb) and runs the final stage again,
+# so that database is the start.
 [frozen]
-start = "build/eco/frozen/frl_top.odb"
+start = "build/eco/build/frl_top/5_frozen.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "netlist"]
 
 [[goal]]

@@ -1,0 +1,32 @@
+# Hold margin of the top's data inputs, for the top's repairs alone
+#
+# The port budgets follow the mean clock arrival of the level's registers
+# (at_mean_arrival in the constraints). Flat timing takes that mean over the
+# partitions' registers as well, which arrive earlier than the top's own,
+# and so reads the top's input paths about 7 ps tighter than the top alone:
+# -2.3 ps of hold at FF func on desc_data into u_descriptor_input, where the
+# top alone read +4.7 ps (the top of record on the frozen ACK outline). A
+# hold margin of 20 ps on every path of the top instead put 4,639 hold
+# buffers in at the tree stage and left the worst path at +4.5 ps after
+# global route (runs/closure.rst). So the top's repairs see the minimum
+# input delay of each data input lowered by top_input_hold_ps, and only the
+# paths from those ports get the margin. Sign-off and flat timing read the
+# constraints as they are written.
+set top_input_hold_ps 10.0
+
+proc tighten_input_hold {} {
+  set core [at_mean_arrival clk_core]
+  set ring [at_mean_arrival clk_ring]
+  set delay [expr {-$::top_input_hold_ps}]
+  set count 0
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {[regexp {^(clk|scan|rst)_} $name]} {
+      continue
+    }
+    set clock [expr {[string match ring_* $name] ? $ring : $core}]
+    set_input_delay {*}$clock -min $delay $port
+    incr count
+  }
+  puts "top_hold: minimum input delay of $count data inputs lowered to $delay ps for repair"
+}
