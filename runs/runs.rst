@@ -45,10 +45,20 @@ ack repair, frozen   502b0e8 repair    +5.2   0      +6.9                       
 top trial, prov. ack 502b0e8 grt       -4.4   -5.5   -1.6    none                     Closure
 bank, signoff 1.6d   502b0e8 signoff   +3.7   0      +6.2    0        0      4,950    Closure
 ack sign-off, frozen 378da8c signoff   +5.2   0      +6.9    0        0      9,997    Closure
-top route, frozen ack 4a798e1 route                           0                        Closure
+top route, frozen    4a798e1 route                           0                        Closure
 top of record        4a798e1 signoff   +18.9  0      +4.7    0        0               Closure
 flat, top of record  4a798e1 flat      +3.7   0      -2.3                             Closure
 ack fix, attempt 2   4a798e1 fix                             2,199                    Closure
+ack route, NDR kept  719cde1 drt pass                        755 @30%                 Closure
+ack route, NDR off   719cde1 drt pass                        0                        Closure
+ack fix, attempt 3   147e3c3 final     -27.8  -94.6          0                        Closure
+ack fix, attempt 6   147e3c3 final     -15.3  -33.3          0                        Closure
+ack fix, attempt 7   147e3c3 fix                             327                      Closure
+ack fix, attempt 8   147e3c3 final     -7.3   -12.9          0                        Closure
+ack sign-off, fix    147e3c3 signoff   -7.3   -12.9  -5.3    0        0      6,907    Closure
+top hold margin 20   147e3c3 grt       -4.0          +4.5    none                     Closure
+top input hold trial 147e3c3 repair    +5.9   0      +2.7    0                        Closure
+flat, input hold     147e3c3 flat      +221.7 0      +2.7                             Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells
@@ -62,3 +72,10 @@ Route rows give the timing of the guides at SS (hold at FF) and, under
 overflow, the detailed router's violations after the pass named in the
 record; the row "ack guides repaired" counts after the first pass, "ack
 route, pass 2" and "pass 3" after the second and the third.
+The rows "ack route, NDR kept" and "NDR off" are one pass of the detailed
+router on the unchanged repaired ACK database (build of 4a798e1), with and
+without the tree's non-default rules; "@30%" counts a third of the way
+through the pass. The rows "ack fix, attempt 3" to "attempt 7" and "top
+hold margin 20" ran earlier versions of flow/fix.tcl and of the top's hold
+margin, each described in runs/closure.rst; 147e3c3 holds the versions
+of the eighth attempt and of the input hold trial.

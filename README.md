@@ -128,7 +128,8 @@ inputs (scripts, constraints, the previous database) has changed, so a run
 restarts from the stage whose inputs changed. The stages are `make
 synth-NAME`, `floorplan-NAME`, `place-NAME`, `cts-NAME`, `grt-NAME`,
 `route-NAME`, `repair-NAME`, `final-NAME` and `abstract-NAME` for NAME in
-frl_bank, frl_ack and frl_top. Every stage runs at a fixed thread count (4;
+frl_bank, frl_ack and frl_top, and `fix-frl_ack` between the ACK
+partition's repair and final stages. Every stage runs at a fixed thread count (4;
 the detailed router and the repair stage 7 on the bank, 12 on the ACK
 partition and the top),
 and a stage run again on the same inputs gives the same database, so a
@@ -139,10 +140,11 @@ stage whose inputs are unchanged in content is skipped.
 | synth | synth.v | Yosys with read_slang, ABC at the slow corner |
 | floorplan | 1_*.odb | die, memories or partitions, pins, taps, supply grid |
 | place | 2_place.odb | global placement, scan swap and stitching, spares, clock gates split by place in the partitions, port buffers, repair, legalisation |
-| cts | 3_cts.odb | clock trees at SS and FF together, memory clocks put back on the tree, constraints read again with propagated clocks, setup and hold repair |
+| cts | 3_cts.odb | clock trees at SS and FF together (the top's own tree in flow/top_clock.tcl), memory clocks put back on the tree, constraints read again with propagated clocks, setup and hold repair (at the top with 10 ps of extra hold margin on the data inputs, flow/top_hold.tcl) |
 | grt | 4_grt.odb | global route (M2 to M6 in the partitions, M2 to M7 at the top), repair on global-route parasitics, antenna diodes; the ACK partition is then routed globally again with M2 and M3 held back (adjustments 0.6 and 0.45) |
 | route | 5_route.odb | the ACK partition's setup and hold repaired on those guides; detailed route, antenna repair |
 | repair | 5_repair.odb | timing and slew with the routed wires' extracted parasitics at SS and FF; where anything misses, cells on the missing paths change threshold flavour in place, so that no wire changes; otherwise the routed database unchanged |
+| fix (ACK partition) | 5_fix.odb | on the routed database: slow clock leaves split onto copies of their driver, slew repair with buffers of BUFx6f and up, setup and hold repair, non-default rules taken off, only new and resized cells placed, their nets and their neighbours' routed again, the detailed route in a session of its own (restarted in a new one after DRT-1231) |
 | final | 6_final.* | fill, DEF and GDS (KLayout, from the DEF written before extraction), netlist, SPEF (the kit's extraction rules), SDC of both modes, layout picture |
 | abstract | NAME.lef, NAME.{ss,tt,ff}.lib | the level's LEF and a Liberty view a corner, each corner in a session of its own, from the routed level with its SPEF |
 
@@ -201,6 +203,7 @@ placement, runs `signoff run --early` at every level, holds the placed bank
 to the floorplan and scan targets with `scripts/check_floorplan.py`, and runs
 the four-state reset simulation, the latency check and the target check's
 bad case. `.ci/run` calls it on a clean checkout. `make -k signoff` is the
-full build and sign-off (see Flow); it takes about three hours on 15 cores
-and runs outside CI. It builds and signs off the ECO (signoff-eco,
+full build and sign-off (see Flow); it runs outside CI and takes over six
+hours on 15 cores, most of them in the ACK partition's detailed route (4 h
+32 min on 12 threads). It builds and signs off the ECO (signoff-eco,
 eco-checks) after the frozen levels.
