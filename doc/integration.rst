@@ -259,30 +259,30 @@ its figure. The latest whole runs:
 ========= ============================ ===========================================
 Level     Run                          Verdict and open items
 ========= ============================ ===========================================
-frl_bank  clean make signoff, 350c9e6  SIGNOFF PASS
-frl_ack   clean make signoff, 350c9e6  SIGNOFF FAIL: slack (setup -35.4 ps),
-                                       electrical (20 pins over the slew bar),
-                                       goals (die 17,544 um2, outline since
-                                       fixed at the frozen width)
-frl_top   trial 3 on the clean run's   SIGNOFF FAIL: goals (die 77,671 um2, from
-          partitions                   the ACK outline), levels (the ACK run),
-                                       record; slack, clocks, electrical, lvs,
-                                       drc and ir pass
+frl_bank  clean make signoff, 350c9e6  SIGNOFF PASS (and --release)
+frl_ack   build of 147e3c3, with the   SIGNOFF FAIL: electrical (18 pins over the
+          fix stage                    slew bar at SS), slack (setup -7.3 ps,
+                                       hold -5.3 ps); clocks, drc, lvs, ir pass
+frl_top   build of 147e3c3             SIGNOFF FAIL: slack (setup -5.9 ps on 33
+                                       input paths), levels (the ACK run);
+                                       clocks, electrical, drc, lvs, ir pass
 ========= ============================ ===========================================
 
 ================================ ========= ========= =========
 Figure                           frl_bank  frl_ack   frl_top
 ================================ ========= ========= =========
-Setup WNS at SS, both modes      +3.7 ps   -35.4 ps  +3.0 ps
-Hold WNS at FF, both modes       +6.2 ps   +7.2 ps   +2.1 ps
+Setup WNS at SS, both modes      +3.7 ps   -7.3 ps   -5.9 ps
+Hold WNS at FF, both modes       +6.2 ps   -5.3 ps   +2.1 ps
 Detailed route violations        0         0         0
 ================================ ========= ========= =========
 
-Flat timing of top trial 3 with its partitions' netlists and extracted
-parasitics misses setup by 30.5 ps at SS in the functional mode, on the
-ACK partition's own path; hold passes at SS and FF in both modes. Scan
-flush passes on all 30 chains of the same build.
+Flat timing of the top on the build of 147e3c3, with its partitions'
+netlists and extracted parasitics, misses setup by 2.5 ps at SS in the
+functional mode, on the ACK partition's own path; hold passes at SS and FF
+in both modes. Scan flush passes on all 30 chains of the same build.
 
-The ECO bank is SIGNOFF PASS (clean make signoff at 350c9e6). The top with
-the ECO bank and the hand-off of complete views wait for the ACK partition
-routed at its frozen outline.
+The ECO bank is SIGNOFF PASS (clean make signoff at 350c9e6, and
+--release). The top with the ECO bank in all four placements (build of
+147e3c3) passes its frozen table, goals and 26 other checks and fails on
+the same setup miss as the top, with levels open on the ACK run. The
+hand-off of complete views and release 1.0 wait for the ACK partition.

@@ -59,6 +59,9 @@ ack sign-off, fix    147e3c3 signoff   -7.3   -12.9  -5.3    0        0      6,9
 top hold margin 20   147e3c3 grt       -4.0          +4.5    none                     Closure
 top input hold trial 147e3c3 repair    +5.9   0      +2.7    0                        Closure
 flat, input hold     147e3c3 flat      +221.7 0      +2.7                             Closure
+top, fixed ACK       147e3c3 signoff   -5.9   -95.5  +2.1    0        0               Closure
+top ECO, fixed ACK   147e3c3 signoff   -5.9   -95.5  +2.1    0        0               Closure
+flat, fixed ACK      147e3c3 flat      -2.5   -3.3   +2.6                             Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells

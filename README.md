@@ -14,96 +14,72 @@ the bank partition (frl_bank), the ACK partition (frl_ack) and the top
 ![frl_top after routing](runs/frl_top_route.png)
 
 The bank partition is signed off: its whole sign-off run at a2e0b5c ended
-SIGNOFF PASS in both modes at SS, TT and FF, and a `make signoff` from a
-fresh clone of 350c9e6 with an empty build folder rebuilt it bit for bit and
-passed again. The tarpit window ECO (eco/README.rst) was then made on the
-routed bank by `make eco-frl_bank`, with 15 AO21 and one buffer added beside
-the window registers, and its whole run against signoff/frl_bank_eco.toml,
-with the frozen layout's ports, pins, outline and placement kept, ended
-SIGNOFF PASS (setup +3.5 ps, hold +6.7 ps; runs/eco_bank.rst), again bit for
-bit in the clean run. The same clean run routed the ACK partition to 0
-violations in 5 h 47 min; its whole run passed routing, drc, lvs, clocks and
-IR but missed setup by 35.4 ps, the slew bar on 20 pins and its die area
-goal, since the floorplan had sized it from the larger netlist. Its outline
-is now fixed at the frozen width. Rebuilt on a new machine from an empty
-build folder, the bank and its ECO passed again (6e34ad2). The ACK
-partition's global route now moves long wires off M2 and M3 and its guides
-are repaired for timing before the detailed route (edb43c8), which cut the
-router's first-pass violations by a fifth but not its time. At the frozen
-outline it routed to 0 violations in 4 h 32 min on 12 threads; its detailed
-route is still the step that keeps a whole run from fitting in one working
-day (runs/closure.rst, "ACK partition's detailed route time"). A top routed on the
-clean run's partitions (trial 3) passed slack, clocks, electrical, lvs and
-drc, and its scan chains flushed; it is a trial because that ACK partition
-has the wrong outline. What is open is listed in signoff/pending with its
-figure, and runs/closure.rst records each class of failure with its cause,
-its fix and the figures before and after.
+SIGNOFF PASS in both modes at SS, TT and FF, a `make signoff` from a fresh
+clone of 350c9e6 with an empty build folder rebuilt it bit for bit and
+passed again, and `signoff run --release` passes (runs/release_frl_bank.txt).
+The tarpit window ECO (eco/README.rst) was made on the routed bank by `make
+eco-frl_bank`, and its whole run against signoff/frl_bank_eco.toml, with
+the frozen layout's ports, pins, outline and placement kept, ended SIGNOFF
+PASS (setup +3.5 ps, hold +6.7 ps; runs/eco_bank.rst), also with --release.
+
+The ACK partition is routed at its frozen outline (4 h 32 min on 12
+threads) and then mended on the routed database by the fix stage
+(flow/fix.tcl, `make fix-frl_ack`, build of 147e3c3): its whole run
+(runs/signoff_frl_ack.txt) now passes clocks, goals, routing, drc, lvs, IR,
+equivalence, bench, coverage and mutants, and misses the slew bar on 18
+pins at SS (93 before the stage) and slack by -7.3 ps setup at SS and
+-5.3 ps hold at FF. The top was rebuilt on that partition
+(147e3c3, runs/signoff_frl_top.txt): its whole run passes 27 checks, clocks, electrical, drc, lvs, IR and goals among them (the 68.2 ps clock slew of the previous top is mended), with hold +2.1 ps, and misses setup by 5.9 ps at SS on 33 input paths from hdr_data, where the new input hold margin put two hold buffers; levels stays open on the ACK partition's run. Flat timing of that build passes hold
+everywhere and misses setup by 2.5 ps at SS func on the ACK partition's own
+path; scan flush passes on all chains. The top with the ECO bank in all four placements (runs/signoff_frl_top_eco.txt) passes 28 checks, the frozen table among them now that it starts from the frozen top's routed database, and has the same setup miss. What is open is
+listed in signoff/pending with its figure, and runs/closure.rst records
+each class of failure with its cause, its fix and the figures before and
+after.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core at 943.4 ps, setup at SS | no violation | bank +3.7 ps (ECO +3.5 ps); ACK -35.4 ps; top trial 3 +3.0 ps | bank, bank ECO and ACK whole runs in the clean make signoff at 350c9e6; top trial 3's whole run at e344128's flow on those partitions (runs/closure.rst) |
-| Hold at FF | no violation | bank +6.2 ps (ECO +6.7 ps); ACK +7.2 ps; top trial 3 +2.1 ps | same runs |
+| clk_core at 943.4 ps, setup at SS | no violation | bank +3.7 ps (ECO +3.5 ps); ACK -7.3 ps; top -5.9 ps (ECO top -5.9 ps) | bank and bank ECO whole runs in the clean make signoff at 350c9e6; ACK, top and ECO top whole runs on the build of 147e3c3 |
+| Hold at FF | no violation | bank +6.2 ps (ECO +6.7 ps); ACK -5.3 ps; top +2.1 ps | same runs |
 | ACK hold buffers | fewer than 2,000 | 1,399 after the tree and 281 at global route (11,400 in the first pass) | ACK at 350c9e6 |
 | ACK detailed route | converges, no cap on passes | 0 violations after ten passes, 5 h 47 min on 7 threads; at the frozen outline 0 violations, 4 h 32 min on 12 threads (24,471 after the first pass) | clean make signoff at 350c9e6; route stage of edb43c8 on the build of 502b0e8 |
-| Flat timing, both levels, extracted parasitics | no violation | setup -30.5 ps at SS func (the ACK partition's own path); hold +2.1 ps at FF func, passes everywhere | scripts/flat_timing.py on top trial 3 |
+| Flat timing, both levels, extracted parasitics | no violation | setup -2.5 ps at SS func (the ACK partition's own path); hold +2.6 ps at FF func, passes everywhere | scripts/flat_timing.py on the build of 147e3c3 (runs/flat_timing.txt) |
 | Descriptors per 1,000 cycles | at least 1000 | 1000 | bench workload, bank whole run a2e0b5c |
 | Descriptor-to-verdict latency | at most 16 cycles | 14 for all 500 descriptors of pass, drop and tarpit traffic | scripts/latency.py, clean make signoff at 350c9e6 |
 | ACK lane interval | at most 8 cycles | 8.0 (one lane) | bench workload |
 | Coverage, lines and branches | at least 90% | 100% and 100% at every level | bench runs at 794745a |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | bank 26 and 16, ACK 30 and 17, top 28 and 18 | bench runs at a2e0b5c and 794745a |
-| Scan flush, every chain of the routed netlists | all pass | 4 bank, 4 ACK and 22 top chains pass | scripts/scan_flush.py on top trial 3 |
+| Scan flush, every chain of the routed netlists | all pass | 4 bank, 4 ACK and 22 top chains pass | scripts/scan_flush.py on the build of 147e3c3 |
 | No control output unknown after reset | none | none of 14 | scripts/reset_x_sim.py, clean make signoff at 350c9e6 |
 | Static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.80%, ACK 0.20%, top trial 3 0.91%; bank and top added 1.71% | whole runs in the clean make signoff at 350c9e6; top trial 3 |
-| DRC and LVS | clean | bank and ACK clean; top trial 3 clean | same runs |
-| Die and partitions | die 77,530 um2, bank 9,237 um2, ACK 17,425 um2 | bank 9,236.8 um2; ACK 17,544 um2 in the clean run, 17,424.8 um2 at the frozen width now in the flow | clean make signoff at 350c9e6; floorplan of the rerun |
+| DRC and LVS | clean | bank, ACK, top and ECO top clean | whole runs above |
+| Die and partitions | die 77,530 um2, bank 9,237 um2, ACK 17,425 um2 | die 77,529 um2; bank 9,236.8 um2; ACK 17,425 um2 (goals pass) | whole runs on the build of 147e3c3; bank at 350c9e6 |
 
 ## Known misses
 
-- The ACK partition misses setup (-35.4 ps at SS), the slew bar (20 pins,
-  0.3558 ns) and its die area (17,544 um2) in its whole run at 350c9e6.
-  Its rerun at the frozen outline (die 17,424.8 um2) routed to 0
-  violations in 4 h 32 min on 12 threads (build of 502b0e8), and the repair
-  stage read setup +5.2 ps and hold +6.9 ps on it after threshold swaps,
-  with 93 slew misses left (worst 334.5 ps, register outputs and read-tree
-  gates of the job entries). That repair stage dropped the detailed wires
-  of 48 nets through the global router's incremental mode, so the final
-  stage stopped; the swaps are now applied in a session without the
-  router (flow/repair.tcl). The partition's whole run on that build (378da8c)
-  passed slack (+5.2 ps setup, +6.9 ps hold), goals, routing, drc and lvs,
-  and failed electrical (93 slew pins), clocks (clock slew 310 ps at TT on
-  10 pins of one job entry's gated branch) and record. The slew
-  misses need buffers or larger cells with an incremental route, as an ECO
-  stage on the routed database. The partition's wire per area is 2.2 times
-  the bank's, set by its 64 job entries of 161 bits read through 64-to-1
-  trees, and its detailed route alone takes about four and a half hours
-  (runs/closure.rst, "ACK partition routed at the frozen outline").
-- The top of record is now routed on the frozen ACK outline (build of
-  4a798e1, runs/signoff_frl_top.txt): setup +18.9 ps, hold +4.7 ps, goals,
-  drc, lvs, IR and electrical pass; it fails clocks on one pin (clock slew
-  68.2 ps at TT on job_valid_reg/CLK, behind a repeater that global-route
-  repair put on the clock path), and levels stays open on the ACK
-  partition's run. The top with the ECO bank has not been run on this
-  build, and release 1.0 waits. The bank and the bank ECO passed
-  `signoff run --release` (runs/release_frl_bank.txt,
-  runs/release_frl_bank_eco.txt).
-- Flat timing on that build passes setup (+3.7 ps at SS func) and misses
-  hold by 2.3 ps at FF func on the top's own input paths (desc_data into
-  u_descriptor_input), where the top alone reads +4.7 ps.
-- The ACK fix stage (flow/fix.tcl, `make fix-frl_ack`) buffers the slew
-  misses and splits the slow clock leaves on the routed database, but its
-  detailed route has not converged (2,199 violations unchanged over 60
-  passes), so it is not yet in the chain (runs/closure.rst, "Top of record
-  on the frozen ACK outline, and the ACK fix stage").
-- `signoff run` cannot judge the top ECO's [frozen] table: the ECO top's
-  database is, byte for byte, the frozen top's (the ECO changes no pin or
-  outline of the bank), and signoff stops that check with "frozen.start is
-  the final layout itself". The item stays open in signoff/pending
-  (frl_top_eco:frozen, a 'tool:' row), and `make eco-top-frozen`, part of
-  `make eco-checks`, stands in for it: it compares the two databases and
-  fails on a different layout (`eco-top-frozen-case`). The top ECO of trial
-  3 otherwise passed 27 checks, drc and lvs among them.
+- The ACK partition (build of 147e3c3, runs/signoff_frl_ack.txt) misses
+  the slew bar on 18 pins at SS (worst _28721_/A 0.461 ns), loads of long
+  routed wires that the fix stage's repair_design, reading the extracted
+  parasitics, leaves alone; and slack: setup -7.3 ps at SS on
+  u_jobs.select[5] to u_jobs.candidate[50], where that repair put a BUFx6f
+  behind a BUFx10 on a long net, and hold -5.3 ps at FF on hdr_data[9] to
+  u_second_memory.u_macro/wd_in[9]. Before the fix stage the same partition
+  read +5.2 ps and +6.9 ps with 93 slew pins and a 310 ps clock slew; the
+  clock slew is mended. The next step is to repair only the nets over the
+  bar, with repeaters along their routed wires (runs/closure.rst, "ACK fix
+  stage in the chain, and the top's clock and input hold fixes").
+- The top (147e3c3, runs/signoff_frl_top.txt) misses setup by 5.9 ps at SS func on 33 input paths (hdr_data[202] to header_data[202]_reg/D the worst): the 10 ps of extra hold margin that the top's repairs give its data inputs (flow/top_hold.tcl) put two HB4xp67 on that path, 246 ps at SS against a port budget of 470 ps. The margin is to be limited to the paths that flat timing reads tighter. The levels check stays open on the ACK partition's run.
+- Flat timing (runs/flat_timing.txt) misses setup by 2.5 ps at SS func on
+  the ACK partition's own path above; hold passes at SS and FF in both
+  modes (+2.6 ps at FF func, -2.3 ps before the top's input hold margin).
+- The top with the ECO bank (runs/signoff_frl_top_eco.txt) keeps the frozen top's cells and wires and has the same setup miss; its frozen table, goals and record now pass. The bank and the bank ECO pass signoff run --release (runs/release_frl_bank.txt, runs/release_frl_bank_eco.txt); the other levels have no release run yet.
+- Release 1.0 waits for the ACK partition. The whole `make signoff` from a
+  clean checkout has not been run on this flow: the ACK partition's route
+  alone takes four and a half hours, and the fix stage about half an hour.
+- The top's stages now list the partitions' views as inputs, so a changed
+  view reruns the whole top; before, only its floorplan did, and this
+  session's first top trial went past a changed ACK view unnoticed.
 - Repeated code that the duplicates tool finds and that is not yet shared:
   the timing report block of flow/cts.tcl, grt.tcl and final.tcl, the
   router block of eco/bank_eco.tcl, flow/route.tcl and flow/fix.tcl (and the
