@@ -165,9 +165,11 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
+set hold_args {}
 if {$design eq "frl_top"} {
   source [file join $flow_dir top_hold.tcl]
   tighten_input_hold
+  set hold_args [list -setup_margin $top_hold_setup_margin]
 }
 estimate_parasitics -placement
 report_clock_skew
@@ -181,7 +183,7 @@ report_clock_latency
 # the tool's 20% of the cells. Hold misses that remain are reported, and
 # repaired again after global route.
 repair_timing -setup -setup_margin 5 -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 40} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 40 {*}$hold_args} message]} {
   utl::warn FLW 3 "hold repair stopped: $message"
 }
 detailed_placement

@@ -70,7 +70,7 @@ if {$design in $partitions} {
   # repairs on the global-route parasitics first and reroutes the moved and
   # new cells after legalisation.
   repair_timing -setup -setup_margin 5 -repair_tns 100
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 10 -setup_margin $top_hold_setup_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion

@@ -14,6 +14,15 @@
 # constraints as they are written.
 set top_input_hold_ps 10.0
 
+# The same margin put two HB4xp67 on each of 33 hdr_data inputs in the
+# tree stage: the inputs fork to a spare register, which needed the delay,
+# and through an AO21 to a header register, whose setup at SS then missed by
+# -5.9 ps (the top rebuilt on the fixed ACK partition; the pair cost 246 ps
+# at SS and 83 ps at FF, where the spare register's hold read +69 ps). The
+# top's hold repairs therefore keep a setup margin: a delay that would leave
+# less setup slack than this is not inserted.
+set top_hold_setup_margin 20
+
 proc tighten_input_hold {} {
   set core [at_mean_arrival clk_core]
   set ring [at_mean_arrival clk_ring]

@@ -5,19 +5,19 @@ frl_ack,bench_desc_per_kcycle,1000
 frl_ack,bench_verdict_latency_cycles,14
 frl_ack,bench_workload_end_ns,33091.9
 frl_ack,bench_workload_start_ns,14212.9
-frl_ack,cell_area_um2,6907.36
+frl_ack,cell_area_um2,6901.25
 frl_ack,core_area_um2,16840.5
 frl_ack,die_area_um2,17424.8
 frl_ack,excepted_endpoints,288
 frl_ack,exceptions,8
-frl_ack,hold_slack_ns,-0.00527
+frl_ack,hold_slack_ns,0.010101
 frl_ack,max_delays_ns,18.9434
 frl_ack,period_ns,0.9434
-frl_ack,power_mw,19.2828
-frl_ack,setup_slack_ns,-0.007269
+frl_ack,power_mw,19.2811
+frl_ack,setup_slack_ns,0.014715
 frl_ack,synth_cells,23638
 frl_ack,timed_endpoints,50760
-frl_ack,wire_length_um,517210
+frl_ack,wire_length_um,517721
 frl_bank,bench_ack_lane_interval_cycles,8
 frl_bank,bench_cycles,44355
 frl_bank,bench_desc_per_kcycle,1000
