@@ -241,48 +241,53 @@ Level     VDD          VSS          Worst at                     Run
 ========= ============ ============ ============================ =========================
 frl_bank  0.79%        0.80%        u_profile.u_macro            clean make signoff at
                                                                  350c9e6
-frl_ack   0.20%        0.19%        hold8157 (VDD),              clean make signoff at
-                                    delaybuf_30_clk_core (VSS)   350c9e6
-frl_top   0.91%        0.74%        over u_bank2 (VDD), u_bank0  top trial 3 (e344128's
-                                    (VSS)                        flow)
+frl_ack   0.29%        0.25%        see the run's ir report      whole run, build of
+                                                                 2fa224b
+frl_top   0.98%        0.74%        see the run's ir report      whole run, build of
+                                                                 2fa224b
 ========= ============ ============ ============================ =========================
 
-The worst drops of a bank and of the top, added, come to an estimated 1.71%
-on VDD and 1.54% on VSS, inside the 3%, and each level is inside its share.
+The worst drops of a bank and of the top, added, come to an estimated 1.78%
+on VDD and 1.54% on VSS (scripts/check_targets.py on the build of
+2fa224b), inside the 3%, and each level is inside its share.
 
 Sign-off status
 ---------------
 
-The block is not signed off. signoff/pending lists every open item with
-its figure. The latest whole runs:
+Every level is signed off for the frozen design and after the ECO:
+`signoff run --release` ends SIGNOFF PASS on each configuration, and
+signoff/pending is empty. The whole runs:
 
 ========= ============================ ===========================================
-Level     Run                          Verdict and open items
+Level     Run                          Verdict
 ========= ============================ ===========================================
 frl_bank  clean make signoff, 350c9e6  SIGNOFF PASS (and --release)
-frl_ack   build of 147e3c3, with the   SIGNOFF FAIL: electrical (18 pins over the
-          fix stage                    slew bar at SS), slack (setup -7.3 ps,
-                                       hold -5.3 ps); clocks, drc, lvs, ir pass
-frl_top   build of 147e3c3             SIGNOFF FAIL: slack (setup -5.9 ps on 33
-                                       input paths), levels (the ACK run);
-                                       clocks, electrical, drc, lvs, ir pass
+frl_ack   build of 2fa224b, with the   SIGNOFF PASS (and --release)
+          fix stage's two rounds
+frl_top   build of 2fa224b             SIGNOFF PASS with --release
 ========= ============================ ===========================================
 
 ================================ ========= ========= =========
 Figure                           frl_bank  frl_ack   frl_top
 ================================ ========= ========= =========
-Setup WNS at SS, both modes      +3.7 ps   -7.3 ps   -5.9 ps
-Hold WNS at FF, both modes       +6.2 ps   -5.3 ps   +2.1 ps
+Setup WNS at SS, both modes      +3.7 ps   +14.7 ps  +10.7 ps
+Hold WNS at FF, both modes       +6.2 ps   +10.1 ps  +2.3 ps
 Detailed route violations        0         0         0
 ================================ ========= ========= =========
 
-Flat timing of the top on the build of 147e3c3, with its partitions'
-netlists and extracted parasitics, misses setup by 2.5 ps at SS in the
-functional mode, on the ACK partition's own path; hold passes at SS and FF
-in both modes. Scan flush passes on all 30 chains of the same build.
+Flat timing of the top on the build of 2fa224b, with its partitions'
+netlists and extracted parasitics, passes at SS and FF in both modes
+(setup +3.7 ps at SS func, hold +2.3 ps at FF func). Scan flush passes on
+all 30 chains of the same build.
 
-The ECO bank is SIGNOFF PASS (clean make signoff at 350c9e6, and
---release). The top with the ECO bank in all four placements (build of
-147e3c3) passes its frozen table, goals and 26 other checks and fails on
-the same setup miss as the top, with levels open on the ACK run. The
-hand-off of complete views and release 1.0 wait for the ACK partition.
+After the ECO, the bank (frl_bank_eco, clean make signoff at 350c9e6) and
+the top with the ECO bank in all four placements (frl_top_eco, build of
+2fa224b) are SIGNOFF PASS with --release: setup +3.5 ps and hold +6.7 ps in
+the bank, setup +10.7 ps and hold +2.3 ps at the top, with the frozen
+tables kept. Flat timing of the ECO build passes (setup +3.5 ps, hold
++2.3 ps), as do scan flush on its 26 chains and the four-state reset
+simulation of the patched RTL.
+
+What stays open: one `make signoff` from a clean checkout on this flow has
+not been run (about eight and a half hours); the README lists it with the
+other known misses.

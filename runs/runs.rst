@@ -62,6 +62,16 @@ flat, input hold     147e3c3 flat      +221.7 0      +2.7                       
 top, fixed ACK       147e3c3 signoff   -5.9   -95.5  +2.1    0        0               Closure
 top ECO, fixed ACK   147e3c3 signoff   -5.9   -95.5  +2.1    0        0               Closure
 flat, fixed ACK      147e3c3 flat      -2.5   -3.3   +2.6                             Closure
+ack fix, 2 rounds    2fa224b fix       +14.7  0      +10.1   0                        Closure
+ack sign-off, 2 rnds 2fa224b signoff   +14.7  0      +10.1   0        0      6,901    Closure
+ack release          2fa224b release   +14.7  0      +10.1   0        0      6,901    Closure
+top trial, set. mgn  2fa224b repair    +6.4   0      +3.3    0                        Closure
+top, 2-round ACK     2fa224b signoff   +10.7  0      +2.3    0        0               Closure
+top ECO, 2-round ACK 2fa224b signoff   +10.7  0      +2.3    0        0               Closure
+flat, 2-round ACK    2fa224b flat      +3.7   0      +2.3                             Closure
+flat ECO, 2-rnd ACK  2fa224b flat      +3.5   0      +2.3                             Closure
+top release          2fa224b release   +10.7  0      +2.3    0        0               Closure
+top ECO release      2fa224b release   +10.7  0      +2.3    0        0               Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells

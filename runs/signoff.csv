@@ -62,35 +62,35 @@ frl_top,bench_desc_per_kcycle,1000
 frl_top,bench_verdict_latency_cycles,14
 frl_top,bench_workload_end_ns,33091.9
 frl_top,bench_workload_start_ns,14212.9
-frl_top,cell_area_um2,3526.67
+frl_top,cell_area_um2,3545.42
 frl_top,core_area_um2,75019.1
 frl_top,die_area_um2,77529.1
 frl_top,excepted_endpoints,352
 frl_top,exceptions,12
-frl_top,hold_slack_ns,0.002059
+frl_top,hold_slack_ns,0.002284
 frl_top,max_delays_ns,18.9434
 frl_top,period_ns,0.9434
-frl_top,power_mw,277.524
-frl_top,setup_slack_ns,-0.005938
+frl_top,power_mw,277.523
+frl_top,setup_slack_ns,0.010671
 frl_top,synth_cells,13834
 frl_top,timed_endpoints,23636
-frl_top,wire_length_um,204887
+frl_top,wire_length_um,205545
 frl_top_eco,bench_ack_lane_interval_cycles,8
 frl_top_eco,bench_cycles,44355
 frl_top_eco,bench_desc_per_kcycle,1000
 frl_top_eco,bench_verdict_latency_cycles,14
 frl_top_eco,bench_workload_end_ns,33091.9
 frl_top_eco,bench_workload_start_ns,14212.9
-frl_top_eco,cell_area_um2,3526.67
+frl_top_eco,cell_area_um2,3545.42
 frl_top_eco,core_area_um2,75019.1
 frl_top_eco,die_area_um2,77529.1
 frl_top_eco,excepted_endpoints,352
 frl_top_eco,exceptions,12
-frl_top_eco,hold_slack_ns,0.002059
+frl_top_eco,hold_slack_ns,0.002284
 frl_top_eco,max_delays_ns,18.9434
 frl_top_eco,period_ns,0.9434
-frl_top_eco,power_mw,277.536
-frl_top_eco,setup_slack_ns,-0.005938
+frl_top_eco,power_mw,277.535
+frl_top_eco,setup_slack_ns,0.010672
 frl_top_eco,synth_cells,13834
 frl_top_eco,timed_endpoints,23636
-frl_top_eco,wire_length_um,204887
+frl_top_eco,wire_length_um,205545

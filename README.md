@@ -13,79 +13,105 @@ the bank partition (frl_bank), the ACK partition (frl_ack) and the top
 
 ![frl_top after routing](runs/frl_top_route.png)
 
-The bank partition is signed off: its whole sign-off run at a2e0b5c ended
-SIGNOFF PASS in both modes at SS, TT and FF, a `make signoff` from a fresh
-clone of 350c9e6 with an empty build folder rebuilt it bit for bit and
-passed again, and `signoff run --release` passes (runs/release_frl_bank.txt).
-The tarpit window ECO (eco/README.rst) was made on the routed bank by `make
-eco-frl_bank`, and its whole run against signoff/frl_bank_eco.toml, with
-the frozen layout's ports, pins, outline and placement kept, ended SIGNOFF
-PASS (setup +3.5 ps, hold +6.7 ps; runs/eco_bank.rst), also with --release.
+Every level is signed off: `signoff run --release` ends SIGNOFF PASS for
+frl_bank, frl_ack and frl_top and, after the tarpit window ECO, for
+frl_bank_eco and frl_top_eco (runs/release_*.txt), and signoff/pending is
+empty. The figures come from the build of 2fa224b (the bank and the bank
+ECO from the clean `make signoff` at 350c9e6, rebuilt bit for bit):
 
-The ACK partition is routed at its frozen outline (4 h 32 min on 12
-threads) and then mended on the routed database by the fix stage
-(flow/fix.tcl, `make fix-frl_ack`, build of 147e3c3): its whole run
-(runs/signoff_frl_ack.txt) now passes clocks, goals, routing, drc, lvs, IR,
-equivalence, bench, coverage and mutants, and misses the slew bar on 18
-pins at SS (93 before the stage) and slack by -7.3 ps setup at SS and
--5.3 ps hold at FF. The top was rebuilt on that partition
-(147e3c3, runs/signoff_frl_top.txt): its whole run passes 27 checks, clocks, electrical, drc, lvs, IR and goals among them (the 68.2 ps clock slew of the previous top is mended), with hold +2.1 ps, and misses setup by 5.9 ps at SS on 33 input paths from hdr_data, where the new input hold margin put two hold buffers; levels stays open on the ACK partition's run. Flat timing of that build passes hold
-everywhere and misses setup by 2.5 ps at SS func on the ACK partition's own
-path; scan flush passes on all chains. The top with the ECO bank in all four placements (runs/signoff_frl_top_eco.txt) passes 28 checks, the frozen table among them now that it starts from the frozen top's routed database, and has the same setup miss. What is open is
-listed in signoff/pending with its figure, and runs/closure.rst records
-each class of failure with its cause, its fix and the figures before and
-after.
+- frl_bank: setup +3.7 ps at SS, hold +6.2 ps at FF (runs/signoff_frl_bank.txt).
+- frl_bank_eco, the tarpit window ECO made on the routed bank by `make
+  eco-frl_bank` (eco/README.rst), with the frozen layout's ports, pins,
+  outline and placement kept: setup +3.5 ps, hold +6.7 ps (runs/eco_bank.rst).
+- frl_ack: setup +14.7 ps, hold +10.1 ps (runs/signoff_frl_ack.txt), after
+  the fix stage's two rounds on the routed database (flow/fix.tcl).
+- frl_top: setup +10.7 ps, hold +2.3 ps (runs/signoff_frl_top.txt), rebuilt
+  on that ACK partition.
+- frl_top_eco, the top with the ECO bank in all four placements, its own
+  cells and wires kept: setup +10.7 ps, hold +2.3 ps
+  (runs/signoff_frl_top_eco.txt).
+
+The project's own checks pass on both builds: flat timing (setup +3.7 ps,
+hold +2.3 ps; ECO +3.5 ps and +2.3 ps), scan flush on every chain, the
+four-state reset simulation, the targets check and the latency check. One
+`make signoff` from a clean checkout has not been run on this flow (see
+Known misses). runs/closure.rst records each class of failure with its
+cause, its fix and the figures before and after.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core at 943.4 ps, setup at SS | no violation | bank +3.7 ps (ECO +3.5 ps); ACK -7.3 ps; top -5.9 ps (ECO top -5.9 ps) | bank and bank ECO whole runs in the clean make signoff at 350c9e6; ACK, top and ECO top whole runs on the build of 147e3c3 |
-| Hold at FF | no violation | bank +6.2 ps (ECO +6.7 ps); ACK -5.3 ps; top +2.1 ps | same runs |
+| clk_core at 943.4 ps, setup at SS | no violation | bank +3.7 ps (ECO +3.5 ps); ACK +14.7 ps; top +10.7 ps (ECO top +10.7 ps) | bank and bank ECO whole runs in the clean make signoff at 350c9e6; ACK, top and ECO top whole runs on the build of 2fa224b |
+| Hold at FF | no violation | bank +6.2 ps (ECO +6.7 ps); ACK +10.1 ps; top +2.3 ps (ECO top +2.3 ps) | same runs |
 | ACK hold buffers | fewer than 2,000 | 1,399 after the tree and 281 at global route (11,400 in the first pass) | ACK at 350c9e6 |
 | ACK detailed route | converges, no cap on passes | 0 violations after ten passes, 5 h 47 min on 7 threads; at the frozen outline 0 violations, 4 h 32 min on 12 threads (24,471 after the first pass) | clean make signoff at 350c9e6; route stage of edb43c8 on the build of 502b0e8 |
-| Flat timing, both levels, extracted parasitics | no violation | setup -2.5 ps at SS func (the ACK partition's own path); hold +2.6 ps at FF func, passes everywhere | scripts/flat_timing.py on the build of 147e3c3 (runs/flat_timing.txt) |
+| Flat timing, both levels, extracted parasitics | no violation | setup +3.7 ps at SS func, hold +2.3 ps at FF func (ECO build +3.5 ps and +2.3 ps) | scripts/flat_timing.py on the build of 2fa224b (runs/flat_timing.txt, runs/flat_timing_eco.txt) |
 | Descriptors per 1,000 cycles | at least 1000 | 1000 | bench workload, bank whole run a2e0b5c |
-| Descriptor-to-verdict latency | at most 16 cycles | 14 for all 500 descriptors of pass, drop and tarpit traffic | scripts/latency.py, clean make signoff at 350c9e6 |
+| Descriptor-to-verdict latency | at most 16 cycles | 14 for all 500 descriptors of pass, drop and tarpit traffic | scripts/latency.py at 2fa224b |
 | ACK lane interval | at most 8 cycles | 8.0 (one lane) | bench workload |
 | Coverage, lines and branches | at least 90% | 100% and 100% at every level | bench runs at 794745a |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | bank 26 and 16, ACK 30 and 17, top 28 and 18 | bench runs at a2e0b5c and 794745a |
-| Scan flush, every chain of the routed netlists | all pass | 4 bank, 4 ACK and 22 top chains pass | scripts/scan_flush.py on the build of 147e3c3 |
-| No control output unknown after reset | none | none of 14 | scripts/reset_x_sim.py, clean make signoff at 350c9e6 |
-| Static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.80%, ACK 0.20%, top trial 3 0.91%; bank and top added 1.71% | whole runs in the clean make signoff at 350c9e6; top trial 3 |
-| DRC and LVS | clean | bank, ACK, top and ECO top clean | whole runs above |
-| Die and partitions | die 77,530 um2, bank 9,237 um2, ACK 17,425 um2 | die 77,529 um2; bank 9,236.8 um2; ACK 17,425 um2 (goals pass) | whole runs on the build of 147e3c3; bank at 350c9e6 |
+| Scan flush, every chain of the routed netlists | all pass | 4 bank, 4 ACK and 22 top chains pass, and the ECO bank's 4 and the ECO top's 22 | scripts/scan_flush.py on the build of 2fa224b |
+| No control output unknown after reset | none | none of 14, on the frozen and the patched RTL | scripts/reset_x_sim.py at 2fa224b |
+| Static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.80%, ACK 0.29%, top 0.98%; bank and top added 1.78% (VDD) and 1.54% (VSS) | bank whole run in the clean make signoff at 350c9e6; ACK and top whole runs on the build of 2fa224b; scripts/check_targets.py |
+| DRC and LVS | clean | bank, bank ECO, ACK, top and ECO top clean | whole runs above |
+| Die and partitions | die 77,530 um2, bank 9,237 um2, ACK 17,425 um2 | die 77,529 um2; bank 9,236.8 um2; ACK 17,425 um2 (goals pass) | whole runs on the build of 2fa224b; bank at 350c9e6 |
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `release-1.0`. Its figures come from the
+build of 2fa224b, whose flow it holds unchanged (the bank and the bank ECO
+from the clean `make signoff` at 350c9e6).
+
+- Signed off, `signoff run --release` SIGNOFF PASS: frl_bank
+  (runs/release_frl_bank.txt), frl_ack (runs/release_frl_ack.txt),
+  frl_top (runs/release_frl_top.txt) for the frozen design; frl_bank_eco
+  (runs/release_frl_bank_eco.txt) and frl_top_eco
+  (runs/release_frl_top_eco.txt) after the tarpit window ECO.
+- The project's own checks pass on the frozen and the ECO build: flat
+  timing, scan flush, the four-state reset simulation, the targets check
+  and the latency check.
+- Open: one `make signoff` from a clean checkout on this flow has not been
+  run (Known misses); signoff/pending is empty.
+- To rebuild: `make signoff` from a clean checkout with an empty build
+  folder builds and signs off every level, the ECO after the frozen design,
+  and runs the project's own checks; `make handoff` then collects the
+  views. Its elapsed time is not measured on this flow: the stages of
+  record took 4 h 32 min for the ACK partition's detailed route on 12
+  threads, 28 min for its fix stage and 1 h 27 min for the top to its final
+  stage, and a whole sign-off run takes about 11 min for the ACK partition
+  and 40 min for the top on 7 threads. The last clean `make signoff`, at
+  350c9e6 on the ACK partition's earlier outline, is described in
+  runs/closure.rst.
 
 ## Known misses
 
-- The ACK partition (build of 147e3c3, runs/signoff_frl_ack.txt) misses
-  the slew bar on 18 pins at SS (worst _28721_/A 0.461 ns), loads of long
-  routed wires that the fix stage's repair_design, reading the extracted
-  parasitics, leaves alone; and slack: setup -7.3 ps at SS on
-  u_jobs.select[5] to u_jobs.candidate[50], where that repair put a BUFx6f
-  behind a BUFx10 on a long net, and hold -5.3 ps at FF on hdr_data[9] to
-  u_second_memory.u_macro/wd_in[9]. Before the fix stage the same partition
-  read +5.2 ps and +6.9 ps with 93 slew pins and a 310 ps clock slew; the
-  clock slew is mended. The next step is to repair only the nets over the
-  bar, with repeaters along their routed wires (runs/closure.rst, "ACK fix
-  stage in the chain, and the top's clock and input hold fixes").
-- The top (147e3c3, runs/signoff_frl_top.txt) misses setup by 5.9 ps at SS func on 33 input paths (hdr_data[202] to header_data[202]_reg/D the worst): the 10 ps of extra hold margin that the top's repairs give its data inputs (flow/top_hold.tcl) put two HB4xp67 on that path, 246 ps at SS against a port budget of 470 ps. The margin is to be limited to the paths that flat timing reads tighter. The levels check stays open on the ACK partition's run.
-- Flat timing (runs/flat_timing.txt) misses setup by 2.5 ps at SS func on
-  the ACK partition's own path above; hold passes at SS and FF in both
-  modes (+2.6 ps at FF func, -2.3 ps before the top's input hold margin).
-- The top with the ECO bank (runs/signoff_frl_top_eco.txt) keeps the frozen top's cells and wires and has the same setup miss; its frozen table, goals and record now pass. The bank and the bank ECO pass signoff run --release (runs/release_frl_bank.txt, runs/release_frl_bank_eco.txt); the other levels have no release run yet.
-- Release 1.0 waits for the ACK partition. The whole `make signoff` from a
-  clean checkout has not been run on this flow: the ACK partition's route
-  alone takes four and a half hours, and the fix stage about half an hour.
-- The top's stages now list the partitions' views as inputs, so a changed
-  view reruns the whole top; before, only its floorplan did, and this
-  session's first top trial went past a changed ACK view unnoticed.
+- One `make signoff` from a clean checkout with an empty build folder has
+  not been run on the flow of 2fa224b; the last one ran at 350c9e6, before
+  the ACK partition's outline was frozen and before the fix stage. Its
+  longest chain is now the ACK partition's detailed route (4 h 32 min on 12
+  threads), the fix stage (28 min) and the top rebuilt on it (1 h 27 min to
+  the final stage), then the whole runs: about eight and a half hours in
+  all, which has not yet been spent on it. The levels of record were built by make from committed
+  files, each stage run again when the content of its inputs changed, with
+  one exception: the bank's and the ACK partition's tree and global route
+  stages were not run again after flow/cts.tcl and flow/grt.tcl changed in
+  147e3c3 and 2fa224b, since those changes act on the top alone (its clock
+  targets, its input hold margin and its hold repair's setup margin), so
+  their stamps are out of date while their databases are what the current
+  scripts would make.
+- The top's hold at FF is +2.3 ps alone and +2.3 ps in flat timing: the
+  10 ps input hold margin of the top's repairs (flow/top_hold.tcl) covers
+  the 7 ps by which flat timing reads the top's inputs tighter, with little
+  to spare.
 - Repeated code that the duplicates tool finds and that is not yet shared:
   the timing report block of flow/cts.tcl, grt.tcl and final.tcl, the
-  router block of eco/bank_eco.tcl, flow/route.tcl and flow/fix.tcl (and the
-  timing summary of flow/fix.tcl and repair.tcl), the tree net search
-  of flow/top_clock.tcl and flow/cts.tcl, and the clock and reset block of
-  the latency bench and the main bench. Sharing the flow's blocks through
+  router block of eco/bank_eco.tcl, flow/route.tcl and flow/fix.tcl, the
+  legalisation block of flow/fix.tcl and eco/bank_eco.tcl (and the timing
+  summary of flow/fix.tcl and repair.tcl), the tree net search of
+  flow/top_clock.tcl and flow/cts.tcl, and the clock and reset block of the
+  latency bench and the main bench. Sharing the flow's blocks through
   flow/platform.tcl reruns every stage of every level, so it waits for a
   round that rebuilds them anyway.
 
@@ -116,18 +142,20 @@ stage whose inputs are unchanged in content is skipped.
 | synth | synth.v | Yosys with read_slang, ABC at the slow corner |
 | floorplan | 1_*.odb | die, memories or partitions, pins, taps, supply grid |
 | place | 2_place.odb | global placement, scan swap and stitching, spares, clock gates split by place in the partitions, port buffers, repair, legalisation |
-| cts | 3_cts.odb | clock trees at SS and FF together (the top's own tree in flow/top_clock.tcl), memory clocks put back on the tree, constraints read again with propagated clocks, setup and hold repair (at the top with 10 ps of extra hold margin on the data inputs, flow/top_hold.tcl) |
+| cts | 3_cts.odb | clock trees at SS and FF together (the top's own tree in flow/top_clock.tcl), memory clocks put back on the tree, constraints read again with propagated clocks, setup and hold repair (at the top with 10 ps of extra hold margin on the data inputs and a setup margin of 20 ps kept by the hold repair, flow/top_hold.tcl) |
 | grt | 4_grt.odb | global route (M2 to M6 in the partitions, M2 to M7 at the top), repair on global-route parasitics, antenna diodes; the ACK partition is then routed globally again with M2 and M3 held back (adjustments 0.6 and 0.45) |
 | route | 5_route.odb | the ACK partition's setup and hold repaired on those guides; detailed route, antenna repair |
 | repair | 5_repair.odb | timing and slew with the routed wires' extracted parasitics at SS and FF; where anything misses, cells on the missing paths change threshold flavour in place, so that no wire changes; otherwise the routed database unchanged |
-| fix (ACK partition) | 5_fix.odb | on the routed database: slow clock leaves split onto copies of their driver, slew repair with buffers of BUFx6f and up, setup and hold repair, non-default rules taken off, only new and resized cells placed, their nets and their neighbours' routed again, the detailed route in a session of its own (restarted in a new one after DRT-1231) |
+| fix (ACK partition) | 5_fix.odb | on the routed database, in two rounds, each on the extraction of the database before it and each with its own detailed route: (1) slow clock leaves split onto copies of their driver, and one BUFx6f or BUFx12f on each net with a pin over 290 ps at SS, halfway to its loads; (2) the same on nets still over, then setup and hold repair with 10 ps margins. Non-default rules taken off, only new and resized cells placed, their nets and their neighbours' routed again, each session a process of its own (the route restarted in a new one after DRT-1231) |
 | final | 6_final.* | fill, DEF and GDS (KLayout, from the DEF written before extraction), netlist, SPEF (the kit's extraction rules), SDC of both modes, layout picture |
 | abstract | NAME.lef, NAME.{ss,tt,ff}.lib | the level's LEF and a Liberty view a corner, each corner in a session of its own, from the routed level with its SPEF |
 
 The hand-off views of a level are build/NAME/6_final.gds, 6_final.v,
 NAME.spef, 6_final.func.sdc, 6_final.shift.sdc, NAME.lef and
 NAME.{ss,tt,ff}.lib. `make handoff` collects them into build/handoff/frozen
-with a manifest of checksums (scripts/manifest.py), and doc/integration.rst
+and `make handoff-eco` the ECO's set into build/handoff/eco, each with a
+manifest of checksums (scripts/manifest.py; 27 files a set on the build of
+2fa224b), and doc/integration.rst
 describes them for chip integration. The tarpit window ECO is kept as
 patches in eco/ (see eco/README.rst); `make eco-src` applies them to a copy
 of the checkout and `make eco-bench` runs the bench, mutants and coverage on
