@@ -72,6 +72,10 @@ flat, 2-round ACK    2fa224b flat      +3.7   0      +2.3                       
 flat ECO, 2-rnd ACK  2fa224b flat      +3.5   0      +2.3                             Closure
 top release          2fa224b release   +10.7  0      +2.3    0        0               Closure
 top ECO release      2fa224b release   +10.7  0      +2.3    0        0               Closure
+bank, clean release  dc8007b signoff   +3.7   0      +6.2    0        0      4,950    Closure
+bank ECO, clean rel. dc8007b signoff   +3.5   0      +6.7    0        0      4,952    Closure
+ack route, clean rel dc8007b route                           0                        Closure
+ack grid probe M5 x2 dc8007b drt pass                        11,166 @60%              Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells
@@ -92,3 +96,7 @@ through the pass. The rows "ack fix, attempt 3" to "attempt 7" and "top
 hold margin 20" ran earlier versions of flow/fix.tcl and of the top's hold
 margin, each described in runs/closure.rst; 147e3c3 holds the versions
 of the eighth attempt and of the input hold trial.
+The rows at dc8007b come from the clean make signoff of release 1.0 and a
+probe beside it (runs/closure.rst, "Clean make signoff of release 1.0");
+"ack route, clean rel" counts the router's violations after its last
+pass.

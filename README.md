@@ -33,9 +33,9 @@ ECO from the clean `make signoff` at 350c9e6, rebuilt bit for bit):
 
 The project's own checks pass on both builds: flat timing (setup +3.7 ps,
 hold +2.3 ps; ECO +3.5 ps and +2.3 ps), scan flush on every chain, the
-four-state reset simulation, the targets check and the latency check. One
-`make signoff` from a clean checkout has not been run on this flow (see
-Known misses). runs/closure.rst records each class of failure with its
+four-state reset simulation, the targets check and the latency check. A
+`make signoff` from a clean checkout of release 1.0 is under way in two
+sittings; its first rebuilt the partitions identically (see Known misses). runs/closure.rst records each class of failure with its
 cause, its fix and the figures before and after.
 
 ## Targets and results
@@ -72,35 +72,39 @@ from the clean `make signoff` at 350c9e6).
 - The project's own checks pass on the frozen and the ECO build: flat
   timing, scan flush, the four-state reset simulation, the targets check
   and the latency check.
-- Open: one `make signoff` from a clean checkout on this flow has not been
-  run (Known misses); signoff/pending is empty.
+- Open: the clean `make signoff` of this commit has rebuilt the bank, the
+  bank ECO and the ACK partition identically and is not yet finished (Known
+  misses); signoff/pending is empty.
 - To rebuild: `make signoff` from a clean checkout with an empty build
   folder builds and signs off every level, the ECO after the frozen design,
   and runs the project's own checks; `make handoff` then collects the
-  views. Its elapsed time is not measured on this flow: the stages of
-  record took 4 h 32 min for the ACK partition's detailed route on 12
-  threads, 28 min for its fix stage and 1 h 27 min for the top to its final
-  stage, and a whole sign-off run takes about 11 min for the ACK partition
-  and 40 min for the top on 7 threads. The last clean `make signoff`, at
+  views. It takes about eight and a half hours: in the clean run of this
+  commit, 5 h 13 min to the ACK partition's views (its detailed route 3 h
+  35 min on 12 threads, its fix stage 31 min); the top of record took 1 h
+  27 min to its final stage, and a whole sign-off run takes about 11 min
+  for the ACK partition and 40 min for the top on 7 threads. The last clean `make signoff`, at
   350c9e6 on the ACK partition's earlier outline, is described in
   runs/closure.rst.
 
 ## Known misses
 
-- One `make signoff` from a clean checkout with an empty build folder has
-  not been run on the flow of 2fa224b; the last one ran at 350c9e6, before
-  the ACK partition's outline was frozen and before the fix stage. Its
-  longest chain is now the ACK partition's detailed route (4 h 32 min on 12
-  threads), the fix stage (28 min) and the top rebuilt on it (1 h 27 min to
-  the final stage), then the whole runs: about eight and a half hours in
-  all, which has not yet been spent on it. The levels of record were built by make from committed
-  files, each stage run again when the content of its inputs changed, with
-  one exception: the bank's and the ACK partition's tree and global route
-  stages were not run again after flow/cts.tcl and flow/grt.tcl changed in
-  147e3c3 and 2fa224b, since those changes act on the top alone (its clock
-  targets, its input hold margin and its hold repair's setup margin), so
-  their stamps are out of date while their databases are what the current
-  scripts would make.
+- One `make signoff` from a clean checkout with an empty build folder takes
+  longer than a working session: about eight and a half hours, of which
+  the ACK partition's detailed route is 3.5 to 4.5 hours on 12 threads (its wire
+  per area is 2.2 times the bank's, set by the job entries' read and write
+  structure; runs/closure.rst, "ACK partition's detailed route time"). The
+  clean run of release 1.0 (`make -k -j3 signoff` on a fresh clone of
+  dc8007b, started 00:47 UTC on 2026-12-25) therefore runs in two sittings
+  of the same command on the same clone and build folder, the second
+  keeping every stage that the first finished. In the first sitting every
+  stage from synthesis through the ACK partition's views and the top's
+  grid gave outputs identical to the build of record (GDS and SPEF apart
+  from their dates), the ACK partition's detailed route among them (0
+  violations, 3 h 35 min on 12 threads), and frl_bank and frl_bank_eco
+  ended SIGNOFF PASS with the figures of record (runs/closure.rst, "Clean
+  make signoff of release 1.0"). The top's stages, the whole runs of the
+  ACK partition, the top and the ECO top, and the checks on the top are
+  left for the second sitting.
 - The top's hold at FF is +2.3 ps alone and +2.3 ps in flat timing: the
   10 ps input hold margin of the top's repairs (flow/top_hold.tcl) covers
   the 7 ps by which flat timing reads the top's inputs tighter, with little
