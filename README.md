@@ -73,7 +73,8 @@ from the clean `make signoff` at 350c9e6).
   timing, scan flush, the four-state reset simulation, the targets check
   and the latency check.
 - Open: the clean `make signoff` of this commit has rebuilt the bank, the
-  bank ECO and the ACK partition identically and is not yet finished (Known
+  bank ECO and the ACK partition identically, each SIGNOFF PASS, and is not
+  yet finished (Known
   misses); signoff/pending is empty.
 - To rebuild: `make signoff` from a clean checkout with an empty build
   folder builds and signs off every level, the ECO after the frozen design,
@@ -100,10 +101,10 @@ from the clean `make signoff` at 350c9e6).
   stage from synthesis through the ACK partition's views and the top's
   grid gave outputs identical to the build of record (GDS and SPEF apart
   from their dates), the ACK partition's detailed route among them (0
-  violations, 3 h 35 min on 12 threads), and frl_bank and frl_bank_eco
-  ended SIGNOFF PASS with the figures of record (runs/closure.rst, "Clean
-  make signoff of release 1.0"). The top's stages, the whole runs of the
-  ACK partition, the top and the ECO top, and the checks on the top are
+  violations, 3 h 35 min on 12 threads), and frl_bank, frl_bank_eco and
+  frl_ack ended SIGNOFF PASS with the figures of record (runs/closure.rst, "Clean
+  make signoff of release 1.0"). The top's stages from global route on,
+  the whole runs of the top and the ECO top, and the checks on the top are
   left for the second sitting.
 - The top's hold at FF is +2.3 ps alone and +2.3 ps in flat timing: the
   10 ps input hold margin of the top's repairs (flow/top_hold.tcl) covers
