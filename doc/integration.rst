@@ -239,32 +239,36 @@ because the models carry no power, so every figure below is an estimate.
 ========= ============ ============ ============================ =========================
 Level     VDD          VSS          Worst at                     Run
 ========= ============ ============ ============================ =========================
-frl_bank  0.79%        0.80%        u_profile.u_macro            clean make signoff at
-                                                                 350c9e6
-frl_ack   0.29%        0.25%        see the run's ir report      whole run, build of
-                                                                 2fa224b
-frl_top   0.98%        0.74%        see the run's ir report      whole run, build of
-                                                                 2fa224b
+frl_bank  0.79%        0.80%        u_profile.u_macro            clean make signoff of
+                                                                 release 1.0, dc8007b
+frl_ack   0.29%        0.25%        see the run's ir report      same run
+frl_top   0.98%        0.74%        see the run's ir report      same run
 ========= ============ ============ ============================ =========================
 
 The worst drops of a bank and of the top, added, come to an estimated 1.78%
-on VDD and 1.54% on VSS (scripts/check_targets.py on the build of
-2fa224b), inside the 3%, and each level is inside its share.
+on VDD and 1.54% on VSS (scripts/check_targets.py in the clean make
+signoff of release 1.0), inside the 3%, and each level is inside its
+share.
 
 Sign-off status
 ---------------
 
 Every level is signed off for the frozen design and after the ECO:
 `signoff run --release` ends SIGNOFF PASS on each configuration, and
-signoff/pending is empty. The whole runs:
+signoff/pending is empty. The clean `make signoff` of release 1.0
+(dc8007b, on a fresh clone with an empty build folder) rebuilt every
+level identically to the build of 2fa224b, on which the --release runs
+were made, and gave the same verdicts and figures:
 
 ========= ============================ ===========================================
 Level     Run                          Verdict
 ========= ============================ ===========================================
-frl_bank  clean make signoff, 350c9e6  SIGNOFF PASS (and --release)
-frl_ack   build of 2fa224b, with the   SIGNOFF PASS (and --release)
-          fix stage's two rounds
-frl_top   build of 2fa224b             SIGNOFF PASS with --release
+frl_bank  clean make signoff, dc8007b  SIGNOFF PASS (and --release on the build
+                                       of 2fa224b)
+frl_ack   same run, with the fix       SIGNOFF PASS (and --release on the build
+          stage's two rounds           of 2fa224b)
+frl_top   same run                     SIGNOFF PASS (and --release on the build
+                                       of 2fa224b)
 ========= ============================ ===========================================
 
 ================================ ========= ========= =========
@@ -275,21 +279,21 @@ Hold WNS at FF, both modes       +6.2 ps   +10.1 ps  +2.3 ps
 Detailed route violations        0         0         0
 ================================ ========= ========= =========
 
-Flat timing of the top on the build of 2fa224b, with its partitions'
-netlists and extracted parasitics, passes at SS and FF in both modes
-(setup +3.7 ps at SS func, hold +2.3 ps at FF func). Scan flush passes on
-all 30 chains of the same build.
+Flat timing of the top in that run, with its partitions' netlists and
+extracted parasitics, passes at SS and FF in both modes (setup +3.7 ps at
+SS func, hold +2.3 ps at FF func). Scan flush passes on all 30 chains of
+the same build.
 
-After the ECO, the bank (frl_bank_eco, clean make signoff at 350c9e6) and
-the top with the ECO bank in all four placements (frl_top_eco, build of
-2fa224b) are SIGNOFF PASS with --release: setup +3.5 ps and hold +6.7 ps in
+After the ECO, the bank (frl_bank_eco) and the top with the ECO bank in
+all four placements (frl_top_eco) are SIGNOFF PASS in the same clean run,
+and with --release on the build of 2fa224b: setup +3.5 ps and hold +6.7 ps in
 the bank, setup +10.7 ps and hold +2.3 ps at the top, with the frozen
 tables kept. Flat timing of the ECO build passes (setup +3.5 ps, hold
 +2.3 ps), as do scan flush on its 26 chains and the four-state reset
 simulation of the patched RTL.
 
-What stays open: one `make signoff` from a clean checkout takes about
-eight and a half hours, longer than a working session. The clean run of
-release 1.0 runs in two sittings; its first rebuilt the bank, the bank ECO
-and the ACK partition identically to the build of record. The README lists
-it with the other known misses.
+What stays open: the top's hold at FF is thin, +2.3 ps alone and in flat
+timing. One `make signoff` from a clean checkout takes about 7 hours; the
+clean run of release 1.0 took two sittings of the same command, the
+session's end having stopped the first in the top's detailed route. The
+README lists these with the other known misses.

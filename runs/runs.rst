@@ -77,6 +77,11 @@ bank ECO, clean rel. dc8007b signoff   +3.5   0      +6.7    0        0      4,9
 ack route, clean rel dc8007b route                           0                        Closure
 ack, clean release   dc8007b signoff   +14.7  0      +10.1   0        0      6,901    Closure
 ack grid probe M5 x2 dc8007b drt pass                        11,166 @60%              Closure
+top route, clean rel dc8007b route                           0                        Closure
+top, clean release   dc8007b signoff   +10.7  0      +2.3    0        0               Closure
+top ECO, clean rel.  dc8007b signoff   +10.7  0      +2.3    0        0               Closure
+flat, clean release  dc8007b flat      +3.7   0      +2.3                             Closure
+flat ECO, clean rel. dc8007b flat      +3.5   0      +2.3                             Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells
@@ -99,5 +104,6 @@ margin, each described in runs/closure.rst; 147e3c3 holds the versions
 of the eighth attempt and of the input hold trial.
 The rows at dc8007b come from the clean make signoff of release 1.0 and a
 probe beside it (runs/closure.rst, "Clean make signoff of release 1.0");
-"ack route, clean rel" counts the router's violations after its last
-pass.
+"ack route, clean rel" and "top route, clean rel" count the router's
+violations after its last pass; the excerpt of the run is
+runs/clean_release_1.0.txt.

@@ -16,8 +16,9 @@ the bank partition (frl_bank), the ACK partition (frl_ack) and the top
 Every level is signed off: `signoff run --release` ends SIGNOFF PASS for
 frl_bank, frl_ack and frl_top and, after the tarpit window ECO, for
 frl_bank_eco and frl_top_eco (runs/release_*.txt), and signoff/pending is
-empty. The figures come from the build of 2fa224b (the bank and the bank
-ECO from the clean `make signoff` at 350c9e6, rebuilt bit for bit):
+empty. The figures come from the clean `make signoff` of release 1.0 at
+dc8007b (runs/clean_release_1.0.txt), which rebuilt every level and the ECO
+identically to the build of 2fa224b that the release runs read:
 
 - frl_bank: setup +3.7 ps at SS, hold +6.2 ps at FF (runs/signoff_frl_bank.txt).
 - frl_bank_eco, the tarpit window ECO made on the routed bank by `make
@@ -33,36 +34,39 @@ ECO from the clean `make signoff` at 350c9e6, rebuilt bit for bit):
 
 The project's own checks pass on both builds: flat timing (setup +3.7 ps,
 hold +2.3 ps; ECO +3.5 ps and +2.3 ps), scan flush on every chain, the
-four-state reset simulation, the targets check and the latency check. A
-`make signoff` from a clean checkout of release 1.0 is under way in two
-sittings; its first rebuilt the partitions identically (see Known misses). runs/closure.rst records each class of failure with its
-cause, its fix and the figures before and after.
+four-state reset simulation, the targets check and the latency check. That
+clean `make signoff` ended with exit status 0 after two sittings (the
+session's end stopped the first); as one run it takes about 7 hours.
+runs/closure.rst records each class of failure with its cause, its fix and
+the figures before and after.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core at 943.4 ps, setup at SS | no violation | bank +3.7 ps (ECO +3.5 ps); ACK +14.7 ps; top +10.7 ps (ECO top +10.7 ps) | bank and bank ECO whole runs in the clean make signoff at 350c9e6; ACK, top and ECO top whole runs on the build of 2fa224b |
+| clk_core at 943.4 ps, setup at SS | no violation | bank +3.7 ps (ECO +3.5 ps); ACK +14.7 ps; top +10.7 ps (ECO top +10.7 ps) | whole runs in the clean make signoff of release 1.0 at dc8007b |
 | Hold at FF | no violation | bank +6.2 ps (ECO +6.7 ps); ACK +10.1 ps; top +2.3 ps (ECO top +2.3 ps) | same runs |
-| ACK hold buffers | fewer than 2,000 | 1,399 after the tree and 281 at global route (11,400 in the first pass) | ACK at 350c9e6 |
-| ACK detailed route | converges, no cap on passes | 0 violations after ten passes, 5 h 47 min on 7 threads; at the frozen outline 0 violations, 4 h 32 min on 12 threads (24,471 after the first pass) | clean make signoff at 350c9e6; route stage of edb43c8 on the build of 502b0e8 |
-| Flat timing, both levels, extracted parasitics | no violation | setup +3.7 ps at SS func, hold +2.3 ps at FF func (ECO build +3.5 ps and +2.3 ps) | scripts/flat_timing.py on the build of 2fa224b (runs/flat_timing.txt, runs/flat_timing_eco.txt) |
-| Descriptors per 1,000 cycles | at least 1000 | 1000 | bench workload, bank whole run a2e0b5c |
-| Descriptor-to-verdict latency | at most 16 cycles | 14 for all 500 descriptors of pass, drop and tarpit traffic | scripts/latency.py at 2fa224b |
-| ACK lane interval | at most 8 cycles | 8.0 (one lane) | bench workload |
-| Coverage, lines and branches | at least 90% | 100% and 100% at every level | bench runs at 794745a |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | bank 26 and 16, ACK 30 and 17, top 28 and 18 | bench runs at a2e0b5c and 794745a |
-| Scan flush, every chain of the routed netlists | all pass | 4 bank, 4 ACK and 22 top chains pass, and the ECO bank's 4 and the ECO top's 22 | scripts/scan_flush.py on the build of 2fa224b |
-| No control output unknown after reset | none | none of 14, on the frozen and the patched RTL | scripts/reset_x_sim.py at 2fa224b |
-| Static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.80%, ACK 0.29%, top 0.98%; bank and top added 1.78% (VDD) and 1.54% (VSS) | bank whole run in the clean make signoff at 350c9e6; ACK and top whole runs on the build of 2fa224b; scripts/check_targets.py |
+| ACK hold buffers | fewer than 2,000 | 1,626 inserted in all: 1,405 after the tree, 149 at global route, 63 on the guides and 9 in the fix stage (11,400 in the first pass) | stage logs of the clean make signoff at dc8007b |
+| ACK detailed route | converges, no cap on passes | at the frozen outline 0 violations after 3 h 35 min on 12 threads (24,471 after the first pass) | clean make signoff of release 1.0 at dc8007b |
+| Flat timing, both levels, extracted parasitics | no violation | setup +3.7 ps at SS func, hold +2.3 ps at FF func (ECO build +3.5 ps and +2.3 ps) | scripts/flat_timing.py in the clean make signoff of release 1.0 at dc8007b (runs/clean_release_1.0.txt) |
+| Descriptors per 1,000 cycles | at least 1000 | 1000 | bench workload in the whole runs of the clean make signoff at dc8007b |
+| Descriptor-to-verdict latency | at most 16 cycles | 14 for all 500 descriptors of pass, drop and tarpit traffic | scripts/latency.py in the clean make signoff at dc8007b |
+| ACK lane interval | at most 8 cycles | 8.0 (one lane) | same runs |
+| Coverage, lines and branches | at least 90% | 100% and 100% at every level: no point uncovered, and the bank arbiter's unreachable counter saturation points left out with their reasons (runs/clean_release_1.0.txt lists the checks; signoff's notes give the reasons) | whole runs in the clean make signoff at dc8007b |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | bank 26 and 16, ACK 30 and 17, top 28 and 18 | same runs |
+| Scan flush, every chain of the routed netlists | all pass | 4 bank, 4 ACK and 22 top chains pass, and the ECO bank's 4 and the ECO top's 22 | scripts/scan_flush.py in the clean make signoff at dc8007b |
+| No control output unknown after reset | none | none of 14, on the frozen and the patched RTL | scripts/reset_x_sim.py in the clean make signoff at dc8007b |
+| Static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.80%, ACK 0.29%, top 0.98%; bank and top added 1.78% (VDD) and 1.54% (VSS) | whole runs and scripts/check_targets.py in the clean make signoff at dc8007b |
 | DRC and LVS | clean | bank, bank ECO, ACK, top and ECO top clean | whole runs above |
-| Die and partitions | die 77,530 um2, bank 9,237 um2, ACK 17,425 um2 | die 77,529 um2; bank 9,236.8 um2; ACK 17,425 um2 (goals pass) | whole runs on the build of 2fa224b; bank at 350c9e6 |
+| Die and partitions | die 77,530 um2, bank 9,237 um2, ACK 17,425 um2 | die 77,529 um2; bank 9,236.8 um2; ACK 17,425 um2 (goals pass) | whole runs in the clean make signoff at dc8007b |
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`. Its figures come from the
-build of 2fa224b, whose flow it holds unchanged (the bank and the bank ECO
-from the clean `make signoff` at 350c9e6).
+Release 1.0 is the commit tagged `release-1.0` (dc8007b). Its figures
+come from the clean `make signoff` of that commit (runs/clean_release_1.0.txt),
+which rebuilt every stage identically to the build of 2fa224b on which
+the release runs below were made; dc8007b holds that build's flow
+unchanged.
 
 - Signed off, `signoff run --release` SIGNOFF PASS: frl_bank
   (runs/release_frl_bank.txt), frl_ack (runs/release_frl_ack.txt),
@@ -72,40 +76,37 @@ from the clean `make signoff` at 350c9e6).
 - The project's own checks pass on the frozen and the ECO build: flat
   timing, scan flush, the four-state reset simulation, the targets check
   and the latency check.
-- Open: the clean `make signoff` of this commit has rebuilt the bank, the
-  bank ECO and the ACK partition identically, each SIGNOFF PASS, and is not
-  yet finished (Known
-  misses); signoff/pending is empty.
+- The clean `make signoff` of this commit (`make -k -j3 signoff` on a
+  fresh clone with an empty build folder) ended with exit status 0:
+  SIGNOFF PASS for frl_bank, frl_ack, frl_top, frl_bank_eco and
+  frl_top_eco, and every check of the project's own passing on both
+  builds, with the figures above. signoff/pending is empty.
+- Open: the top's thin hold (Known misses). signoff's lock check read not
+  applicable in the clean clone, which has no copy of the specification's
+  lock beside it; the build of record's runs, on the same limits files,
+  passed it.
 - To rebuild: `make signoff` from a clean checkout with an empty build
   folder builds and signs off every level, the ECO after the frozen design,
   and runs the project's own checks; `make handoff` then collects the
-  views. It takes about eight and a half hours: in the clean run of this
-  commit, 5 h 13 min to the ACK partition's views (its detailed route 3 h
-  35 min on 12 threads, its fix stage 31 min); the top of record took 1 h
-  27 min to its final stage, and a whole sign-off run takes about 11 min
-  for the ACK partition and 40 min for the top on 7 threads. The last clean `make signoff`, at
-  350c9e6 on the ACK partition's earlier outline, is described in
-  runs/closure.rst.
+  views. It takes about 7 hours as one run on this machine: in the clean
+  run of this commit, 5 h 13 min to the ACK partition's views (its
+  detailed route 3 h 35 min on 12 threads, its fix stage 31 min), then the
+  top to its detailed route, the route itself (47 min on 12 threads) and
+  41 min after it for the top's last stages, the ECO top, the whole runs
+  and the checks. That run took two sittings, since the session's end
+  stopped the first in the top's detailed route (runs/closure.rst, "Clean
+  make signoff of release 1.0").
 
 ## Known misses
 
 - One `make signoff` from a clean checkout with an empty build folder takes
-  longer than a working session: about eight and a half hours, of which
-  the ACK partition's detailed route is 3.5 to 4.5 hours on 12 threads (its wire
-  per area is 2.2 times the bank's, set by the job entries' read and write
-  structure; runs/closure.rst, "ACK partition's detailed route time"). The
-  clean run of release 1.0 (`make -k -j3 signoff` on a fresh clone of
-  dc8007b, started 00:47 UTC on 2026-12-25) therefore runs in two sittings
-  of the same command on the same clone and build folder, the second
-  keeping every stage that the first finished. In the first sitting every
-  stage from synthesis through the ACK partition's views and the top's
-  grid gave outputs identical to the build of record (GDS and SPEF apart
-  from their dates), the ACK partition's detailed route among them (0
-  violations, 3 h 35 min on 12 threads), and frl_bank, frl_bank_eco and
-  frl_ack ended SIGNOFF PASS with the figures of record (runs/closure.rst, "Clean
-  make signoff of release 1.0"). The top's stages from global route on,
-  the whole runs of the top and the ECO top, and the checks on the top are
-  left for the second sitting.
+  about 7 hours, of which the ACK partition's detailed route is 3.5 to 4.5
+  hours on 12 threads (its wire per area is 2.2 times the bank's, set by
+  the job entries' read and write structure; runs/closure.rst, "ACK
+  partition's detailed route time"). The clean run of release 1.0 took two
+  sittings of the same command on the same clone and build folder; stage
+  stamps are keyed on content, so the second kept every stage that the
+  first finished and ran the stopped one again.
 - The top's hold at FF is +2.3 ps alone and +2.3 ps in flat timing: the
   10 ps input hold margin of the top's repairs (flow/top_hold.tcl) covers
   the 7 ps by which flat timing reads the top's inputs tighter, with little
