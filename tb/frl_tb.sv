@@ -1895,6 +1895,7 @@ module frl_tb;
     int          sent_before;
     int          busy_run;
     int          widest;
+    int          narrowest;
     longint      steps [$];
     logic [31:0] value;
 
@@ -1925,7 +1926,7 @@ module frl_tb;
                                          FLAG_ACK, 64'h02, 64'h03, 0, 0));
     while (desc_sent == sent_before)
       @(posedge clk_core);
-    ring_write(1 + bank, AGE_TICK, 32'd1);
+    ring_write(1 + bank, AGE_TICK, 32'd2);
 
     // the second walk has aged out every idle flow well before the flood ends
     while (desc_sent - sent_before < 7500)
@@ -1953,16 +1954,24 @@ module frl_tb;
       return;
     end
 
-    // Between the two walks the pointer only runs over the free slots, some 290 cycles in all.
+    // Between the two walks the pointer only runs over the free slots, some 290 cycles in all. Each forced step
+    // has waited 64 cycles since the one before it.
     widest = 0;
-    for (int k = 1; k < 2 * (IDLE_FLOWS + 1); k++)
+    narrowest = FLOOD_LENGTH;
+    for (int k = 1; k < 2 * (IDLE_FLOWS + 1); k++) begin
       if (int'(steps[k] - steps[k - 1]) > widest)
         widest = int'(steps[k] - steps[k - 1]);
+      if (int'(steps[k] - steps[k - 1]) < narrowest)
+        narrowest = int'(steps[k] - steps[k - 1]);
+    end
+    if (narrowest < 64)
+      fail($sformatf("bank%0d: forced walk steps only %0d cycles apart, expected a wait of 64 cycles before each",
+                     bank, narrowest));
     if (widest > 450)
       fail($sformatf("bank%0d: %0d cycles between two forced walk steps, so the tick during the first walk %s", bank,
                      widest, "did not start the second at once"));
-    $display("ageing: bank%0d, %0d forced walk steps during the flood, at most %0d cycles apart in the first two walks",
-             bank, steps.size(), widest);
+    $display("ageing: bank%0d, %0d forced walk steps during the flood, %0d to %0d cycles apart in the first two walks",
+             bank, steps.size(), narrowest, widest);
   endtask
 
   // Forced lane cycles seen on desc_ready between two edges, as runs of stalled cycles
