@@ -2213,12 +2213,17 @@ module frl_tb;
 
   // corners: every writable register away from its reset value, then a core reset brings all of them back
   task automatic reset_clears_registers();
-    register_t list [$];
+    register_t   list [$];
+    logic [63:0] frames [$];
     reset_value_list(list);
     foreach (list[i])
       post_write(list[i].hop, list[i].address, ~list[i].value);
     ring_sync();
     core_reset(8);
+
+    // writes that reach bank1 and bank0 during their memory initialisation are refused
+    frames = '{make_frame(2, COMMAND_WRITE, PROFILE_INDEX, 32'd7), make_frame(1, COMMAND_WRITE, PROFILE_INDEX, 32'd7)};
+    ring_expect_all(frames, '{STATUS_BUSY, STATUS_BUSY}, "during the memory initialisation after a core reset");
     repeat (140) @(posedge clk_core);
     foreach (list[i])
       post_check(list[i].hop, list[i].address, list[i].value, 32'hffffffff, "reset value after a core reset");
