@@ -1752,6 +1752,83 @@ module frl_tb;
   endtask
 
   // The full verdict of a directed descriptor
+  // In a bank with every slot free, new flows take the slots in order, lowest first. Two of them are ended by a
+  // reset, a packet of one passes the lane with its old slot still in the bucket, and the next two new flows
+  // must get the ended slots back, the lower one first.
+  localparam logic [63:0] TARPIT_SLOT = 64'h02;
+  localparam logic [63:0] MASK_CODE = 64'h03;
+
+  task automatic slot_order_check();
+    localparam int FLOWS = 250;
+    localparam int LOW = 120;
+    int          bank;
+    int          free;
+    int          buckets [$];
+    int          flows [$];
+    int          later [2];
+    int          slots [2];
+    logic [15:0] window;
+    logic [63:0] entry;
+    logic [191:0] quiet;
+
+    roomiest_bank(bank, free);
+    if (free != 256) begin
+      fail($sformatf("no bank has every tarpit slot free for the slot order check (at most %0d)", free));
+      return;
+    end
+    // The refill checks hold the first five unused buckets.
+    unused_buckets(bank, FLOWS + 7, buckets);
+    if (buckets.size() < FLOWS + 7) begin
+      fail($sformatf("bank%0d has only %0d unused buckets for the slot order check", bank, buckets.size()));
+      return;
+    end
+    buckets = buckets[5:$];
+    foreach (buckets[i])
+      flows.push_back(buckets[i] * 4 + bank);
+    window = 16'h0123;
+    tarpit_profile_zero(bank, window);
+
+    // new flows four cycles apart, each taking the lowest free slot
+    for (int k = 0; k < FLOWS; k++)
+      desc_queue.push_back(tarpit_packet(4, flows[k], 32'ha000_0000 + k, 32'ha100_0000 + k, FLAG_ACK, TARPIT_SLOT,
+                                         MASK_CODE, 0, 0));
+    wait_directed("new tarpit flows in slot order");
+    ring_check(1 + bank, FREE_SLOTS, 256 - FLOWS, 32'hffffffff, "FREE_SLOTS after new flows in slot order");
+    slots = '{LOW, FLOWS - 1};
+    foreach (slots[i]) begin
+      read_bucket(bank, buckets[slots[i]], entry);
+      if (!entry[55] || int'(entry[63:56]) != slots[i])
+        fail($sformatf("bank%0d: new tarpit flow %0d holds flag %0d and slot %0d, expected slot %0d", bank, slots[i],
+                       entry[55], entry[63:56], slots[i]));
+    end
+
+    // resets end both slots; a zero-length packet of the higher flow then passes with the slot still named
+    desc_queue.push_back(tarpit_packet(5, flows[FLOWS - 1], 32'ha200_0000, 32'h0, FLAG_RST, TARPIT_ENDED,
+                                       MASK_REASON_ACK, 0, 0));
+    desc_queue.push_back(tarpit_packet(5, flows[LOW], 32'ha200_0001, 32'h0, FLAG_RST, TARPIT_ENDED, MASK_REASON_ACK,
+                                       0, 0));
+    wait_directed("resets of two tarpit flows");
+    repeat (100) @(posedge clk_core);
+    quiet = make_descriptor(flows[FLOWS - 1], 0, 32'ha300_0000, 32'ha100_0000, FLAG_ACK, 32'(cycle));
+    desc_queue.push_back(directed(5, quiet, CHECK_FIXED, PASS_TAKEN, MASK_REASON_ACK, 0));
+
+    // two more new flows get the ended slots back
+    later = '{FLOWS, FLOWS + 1};
+    foreach (later[i])
+      desc_queue.push_back(tarpit_packet(5, flows[later[i]], 32'ha400_0000 + i, 32'ha500_0000 + i, FLAG_ACK,
+                                         TARPIT_SLOT, MASK_CODE, 0, 0));
+    wait_directed("new flows after two slots ended");
+    foreach (later[i]) begin
+      read_bucket(bank, buckets[later[i]], entry);
+      if (!entry[55] || int'(entry[63:56]) != slots[i])
+        fail($sformatf("bank%0d: a new tarpit flow got flag %0d and slot %0d, expected the ended slot %0d", bank,
+                       entry[55], entry[63:56], slots[i]));
+    end
+    ring_check(1 + bank, FREE_SLOTS, 256 - FLOWS, 32'hffffffff, "FREE_SLOTS after the ended slots were taken again");
+    $display("spacing: bank%0d, %0d new flows took their slots in order, and slots %0d and %0d came back", bank,
+             FLOWS, slots[0], slots[1]);
+  endtask
+
   function automatic logic [63:0] verdict_of(logic [191:0] d, logic [1:0] code, logic [1:0] reason, bit ack);
     return {d[146:115], d[26:11], d[10:0], reason, ack, code};
   endfunction
@@ -2979,7 +3056,10 @@ module frl_tb;
       "tarpit_slots": tarpit_slot_checks();
       "mixed": release_race_checks();
       "corners": large_length_checks();
-      "spacing": refill_checks();
+      "spacing": begin
+        refill_checks();
+        slot_order_check();
+      end
       "headers": job_timeout_check();
       "ageing": forced_walk_checks();
       "ring_busy": ring_busy_checks();
