@@ -2955,6 +2955,41 @@ module frl_tb;
       $display("sweep_wrap: a flood of %0d descriptors, forced sweep cycle %0d cycles in", best_length, first - from);
   endtask
 
+  // A flood of bank2 from the bench, with a ring bucket command halfway. The command's forced cycle is not a
+  // sweep, so the sweep cycle still comes 65,536 cycles into the flood.
+  task automatic sweep_flood_check(input int bank);
+    localparam int FLOOD_LENGTH = 65800;
+    int          buckets [$];
+    int          sent_before;
+    logic [191:0] d;
+    logic [63:0] entry;
+    longint      from;
+    longint      first;
+    int          runs;
+
+    unused_buckets(bank, 4, buckets);
+    directed_edges.delete();
+    sent_before = desc_sent;
+    for (int k = 0; k < FLOOD_LENGTH; k++) begin
+      d = make_descriptor(buckets[k % 4] * 4 + bank, 100 + k % 50, 32'(k), 32'h0, FLAG_ACK, 32'(k));
+      desc_queue.push_back(directed(k == 0 ? 4 : 0, d, CHECK_FIXED, fresh_verdict(d), 64'hffffffff_ffffffff, 0));
+    end
+    while (desc_sent - sent_before < 20000)
+      @(posedge clk_core);
+    read_bucket(bank, buckets[0], entry);
+    if (desc_queue.size() == 0)
+      fail($sformatf("bank%0d: the flood ended before the ring bucket command finished", bank));
+    wait_verdicts($sformatf("flood of bank%0d", bank));
+    from = directed_edges[0];
+    runs = stall_runs(from + 65500, from + 65800, first);
+    if (runs != 1)
+      fail($sformatf("%0d stalls of desc_ready around 65,536 cycles into a flood of bank%0d with a ring command, %s",
+                     runs, bank, "expected 1"));
+    else
+      $display("sweep_wrap: a flood of bank%0d with a ring command, forced sweep cycle %0d cycles in", bank,
+               first - from);
+  endtask
+
   // ------------------------------------------------------------------
   // The run
   // ------------------------------------------------------------------
@@ -3051,6 +3086,7 @@ module frl_tb;
       end
       "sweep_wrap": begin
         sweep_checks();
+        sweep_flood_check(2);
         directed_part = 0;
       end
       "tarpit_slots": tarpit_slot_checks();
