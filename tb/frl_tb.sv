@@ -1955,6 +1955,46 @@ module frl_tb;
     ring_sync();
   endtask
 
+  // More than 65,536 jobs whose headers never come, so that TIMEOUT_COUNT must carry into its upper half. Four
+  // tarpitted flows in each bank take turns, so each bank's unit is free for every packet.
+  task automatic timeout_carry_check();
+    localparam int JOBS = 65600;
+    int          buckets [4][$];
+    int          flows [$];
+    int          requests_before;
+    int          jobs;
+    int          k;
+    desc_t       item;
+
+    for (int b = 0; b < 4; b++) begin
+      unused_buckets(b, 4, buckets[b]);
+      tarpit_profile_zero(b, 16'h0400);
+    end
+    for (int n = 0; n < 4; n++)
+      for (int b = 0; b < 4; b++)
+        flows.push_back(buckets[b][n] * 4 + b);
+    ring_write(HOP_ACK, JOB_TIMEOUT, 32'd1);
+    watchdog_cycles += 4 * JOBS;
+
+    requests_before = tally.ack_requests;
+    k = 0;
+    while (tally.ack_requests - requests_before < JOBS) begin
+      while (desc_queue.size() < 32) begin
+        item = tarpit_packet(0, flows[k % flows.size()], 32'hb000_0000 + k, 32'hb100_0000, FLAG_ACK, TARPIT_SLOT,
+                             MASK_CODE, 0, 0);
+        item.withhold = 1;
+        desc_queue.push_back(item);
+        k++;
+      end
+      @(posedge clk_core);
+    end
+    wait_directed("jobs without headers");
+    jobs = tally.ack_requests - requests_before;
+    repeat (64 + 66 + 200) @(posedge clk_core);
+    expected_timeouts += jobs;
+    $display("headers: %0d jobs of %0d tarpit packets timed out without their headers", jobs, k);
+  endtask
+
   // ageing, in every bank: under a flood of one tarpitted flow the unit is wanted in every cycle, so each walk
   // step waits until it is forced after 64 cycles. With 33 slots in use a walk outlasts two 1,024-cycle ticks, so
   // the second walk must follow the first at once. A forced step shows in the verdicts as four or more busy
@@ -3096,7 +3136,10 @@ module frl_tb;
         refill_checks();
         slot_order_check();
       end
-      "headers": job_timeout_check();
+      "headers": begin
+        job_timeout_check();
+        timeout_carry_check();
+      end
       "ageing": forced_walk_checks();
       "ring_busy": ring_busy_checks();
       default: directed_part = 0;
