@@ -163,10 +163,14 @@ Patched bench on patched RTL        16 of 16, BENCH PASS in   16 of 16, BENCH PA
                                     all 12 runs               all 12 runs
 Patched bench on frozen RTL         fails, 8 of 12 runs       fails, 8 of 12 runs
 Frozen bench on frozen RTL          16 of 16                  16 of 16
-Coverage, lines and branches        100% (575), 100% (253)    100% (948), 100% (410)
-Mutants, all and control            26 of 30, 16 of 20        28 of 30, 18 of 20
-Simulation time of the 12 runs      15.4 s                    13.3 s
+Coverage, lines and branches        100% (575), 100% (253)    100% (955), 100% (412)
+Mutants, all and control            29 of 30, 19 of 20        28 of 30, 19 of 20
+Simulation time of the 12 runs      14.5 s                    12.6 s
 =================================== ========================= =========================
+
+The last three rows are from ``make eco-bench`` on commit 73508d6, whose
+bench has the checks that the record Bench and mutants describes. The rows
+above them are from the release.
 
 On the frozen RTL, the tarpit_slots, reset_core, reset_ring, backpressure,
 headers, ring_busy, mixed and workload runs fail on ACK windows. With the
@@ -174,11 +178,10 @@ frozen case files (``+cases``), the tarpit_slots run fails on the directed
 checks alone, from the first halved window on.
 
 The draw put no mutant in the changed lines. The survivors are the frozen
-design's (the ageing tick's zero test, the tarpit macro's enable, the RST
-term of the retransmission test, a bit of the walk's wait counter, and at
-the top the crossing's cancelled flag, one synchroniser stage, the sweep
-grant's free-lane term and bank0's byte alignment). We therefore ran four
-mutants of the new window by hand. Every one fails the bench:
+design's (the tarpit macro's enable and the RST term of the retransmission
+test in the bank, and at the top bank2's crossing's cancelled flag, one
+synchroniser stage and bank0's byte alignment), which the record Bench and
+mutants explains. We therefore ran four mutants of the new window by hand. Every one fails the bench:
 
 ============================= ===============================================
 Mutant of retransmit_window   Runs that fail

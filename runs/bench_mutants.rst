@@ -1,50 +1,159 @@
 Bench and mutants
 =================
 
-`signoff run signoff/NAME.toml --only lock,design,bench,mutants` at each
-level, on the RTL and bench of commit f679fae. The bench is the top's, and each level draws its
-mutants from its own RTL.
+The bench is the top's, and each level draws its mutants from its own RTL.
+The draw depends only on the RTL and the seed, so the release runs and the
+runs below drew the same mutants, and we can follow every survivor of the
+release runs by its number.
 
-========= ===== ============ ================ ================== ===========
-Level     Bench Mutants, all Mutants, control Time of mutants    RTL sim
-========= ===== ============ ================ ================== ===========
-frl_bank  16/16 26 of 30     16 of 20         390 s              21.1 s
-frl_ack   16/16 30 of 30     17 of 20         328 s              21.2 s
-frl_top   16/16 28 of 30     17 of 20         682 s              24.9 s
-========= ===== ============ ================ ================== ===========
+We ran, at each level and in the checkout's root,
 
-The bars are 85% of the 30 (26) and 70% of the 20 (14). The workload run
-prints 1000 descriptors per 1,000 cycles, a latency of 14 cycles and an ACK
-lane interval of 8.0 at every level.
+.. code-block:: sh
 
-An earlier draw of the whole design (`--seed 2`, the bench before its last
-changes) caught 25 of 30, one short of the bar, which led to the refill
-checks at 2^20 to 2^25 cycles and the release and forced-cycle checks that
-the bench now has.
+   signoff run -j 4 signoff/NAME.toml --only design,bench,mutants,coverage --out OUT/NAME
+
+with the bench of commit c9eae56 (frl_bank, frl_ack) and 73508d6 (frl_top),
+which differ only in eco/bench.patch. The figures before are those of the
+clean release runs of commit dc8007b, whose RTL and bench are unchanged up to
+4f90eff.
+
+========= =========== =========== =============== =============== =======
+Level     All, before All, after  Control, before Control, after  RTL sim
+========= =========== =========== =============== =============== =======
+frl_bank  26 of 30    29 of 30    16 of 20        19 of 20        11.5 s
+frl_ack   30 of 30    30 of 30    17 of 20        18 of 20        12.0 s
+frl_top   28 of 30    28 of 30    18 of 20        19 of 20        14.9 s
+========= =========== =========== =============== =============== =======
+
+No mutant that the release runs caught is missed now. The bars are 26 of 30
+and 14 of 20. Every run passes on the RTL without a mutant, and coverage
+stays at 100% of lines and branches at every level (575 lines and 253
+branches in the bank, 406 and 188 in the ACK partition, 955 and 412 at the
+top). The workload run gives the same figures as before: 1000 descriptors
+per 1,000 cycles, a latency of 14 cycles, an ACK lane interval of 8.0, the
+workload from 14,212.9 ns to 33,091.9 ns and 44,355 cycles. The longest run
+is still corners (206,042 cycles, 212 more for its new frames).
+
+An earlier draw of the whole design (``--seed 2``, on an older bench)
+caught 25 of 30, one short of the bar, which led to the refill
+checks at 2^20 to 2^25 cycles and the release and forced-cycle checks.
+
+The twelve runs together took 11.5 to 14.9 s of simulation, against 12.0 to
+14.3 s before, well under the 40 s allowed. Three runs simulate more cycles
+now:
+
+============ ============= ============
+Run          Cycles before Cycles after
+============ ============= ============
+headers      31,194        173,355
+sweep_wrap   79,389        145,210
+spacing      52,948        65,745
+============ ============= ============
+
+New checks
+----------
+
+Each check is in the bench and takes its expected values from the
+specification. None needed a new case file.
+
+============ ================================================================ ====================
+Run          Check                                                            Catches
+============ ================================================================ ====================
+ageing       The forced walk check writes AGE_TICK 2 instead of 1, for which  frl_bank 1 and 109
+             a tick counter stuck at its reset value still ticks. Two
+             forced walk steps must be at least 64 cycles apart, since a
+             walk step waits 64 cycles before it takes the unit.
+corners      After the core reset, two writes of PROFILE_INDEX reach bank1    frl_bank 90
+             and bank0 during their memory initialisation. Both must
+             return busy and leave the register at 0.
+spacing      In a bank with every slot free, 250 new tarpit flows four        frl_bank 18 and 19
+             cycles apart must take slots 0 to 249 in order. Resets end
+             slots 249 and 120, a zero-length packet of the flow that held
+             249 passes the lane with the slot still in its bucket, and the
+             next two new flows must get slots 120 and 249 back.
+sweep_wrap   After the case, 65,800 descriptors flood bank2, with a ring      frl_bank 105,
+             bucket read 20,000 descriptors in. The command's forced cycle    frl_top 95
+             is not a sweep, so exactly one forced sweep cycle must come
+             65,500 to 65,800 cycles into the flood.
+headers      Tarpit packets in all banks, with JOB_TIMEOUT 1 and every        frl_ack 100
+             header withheld, until 65,600 jobs have gone out.
+             TIMEOUT_COUNT must then count every job, so it carries into
+             its upper half.
+============ ================================================================ ====================
+
+The slot map's two mutants each act on a single slot, because synthesis
+splits the 256 compares: the returned mask of slot 120 and the taken mask
+of slot 249. The slot order check ends exactly these two slots. A mutant of
+another slot's compare would survive it unless that slot were also ended
+and taken again.
+
+The directed parts run after each case's own traffic and closing reads.
+The slot order check needs a bank with all 256 slots free, which the
+spacing run leaves.
 
 Survivors
 ---------
 
-These stay open as weaknesses of the bench. None of them has a better test
-yet.
+These stay open as weaknesses of the bench.
 
-========= ==================================================================
-Level     Survivor and why no run sees it
-========= ==================================================================
-frl_bank  The ageing tick's zero test stuck at 1: ageing runs only in the
-          ageing run, whose outcome the model keeps independent of the tick
-          phase.
-frl_bank  The tarpit macro's enable stuck at 1: extra reads that no output
-          uses.
-frl_bank  Two slot map terms (returned and taken masks): the lowest free
-          slot is offered either way in the runs' allocation patterns.
-frl_bank  The initialisation term of core_open, the RST term of the
-          retransmission test, the ring command term of the sweep grant and
-          one bit of the walk's wait counter.
-frl_ack   The IPv4 fold step, a term of oldest_tick_valid and one carry of
-          the timeout counter's high half.
-frl_top   The crossing's cancelled flag (needs a ring reset inside one core
-          access), one synchroniser stage, the walk's pending term, the
-          sweep grant's free-lane term, and bank0's byte alignment after a
-          ring reset, which the top's node upstream always masks.
-========= ==================================================================
+========= ======= ===================================================================
+Level     Mutant  Why no run sees it
+========= ======= ===================================================================
+frl_bank  10      The tarpit macro's enable stuck at 1 adds reads in cycles when the
+                  unit neither starts nor writes. The unit only uses the read data
+                  in the compute cycle, which always follows an enabled read, so
+                  its decisions and writes are unchanged. The extra read data does
+                  reach the bank's rsp_data (the job bits, from the write stage
+                  register that loads every cycle), but only in responses without
+                  a job, and the top loads its job register only when it sends a
+                  job. No output of the top can show it.
+frl_bank  95      The RST term of the retransmission test. An RST that matches the
+                  expected sequence then also counts as a retransmission, but the
+                  RST ends the slot anyway: no ACK, and the entry is written
+                  invalid. Only the invalid entry's retry count and window differ,
+                  and every later use of the slot starts a fresh entry that writes
+                  every field. As for mutant 10, the window also shows in the
+                  bank's rsp_data in a response without a job, which the top
+                  ignores.
+frl_ack   91      The IPv4 fold step 'step == 4' stuck at 1 folds the checksum sum
+                  in every later step too. After the three additions the sum is
+                  at most 0x6C627, two folds bring it under 2^16, and a fold of such
+                  a sum changes nothing. The mutant is redundant logic.
+frl_ack   95      A term of oldest_tick_valid. The mutant only times out the oldest
+                  job late while a header search has moved past it, by at most
+                  the length of one search (one job a cycle, fewer than 64 jobs),
+                  and the job is then dropped as passed instead of timed out. The
+                  specification allows a timeout anywhere within 66 cycles after
+                  JOB_TIMEOUT x 64, and does not give the phase of the 64-cycle
+                  timeout tick, so a test cannot say which count such a job must
+                  land in.
+frl_top   11, 20  bank2's crossing never cancels an access caught by a ring reset
+                  (11), or never sees the ring reset at all (20). The old access's
+                  answer would then be taken for the answer of a new access, but
+                  only if the new one reached the core side before the old one
+                  ended. After a one-cycle ring reset a new frame needs the
+                  synchroniser, three node delays and its eight bytes at 125 MHz,
+                  about 100 clk_core cycles. A bucket command waits at most 64
+                  cycles for the lane unless releases take the forced cycles
+                  ahead of it, so the test would need a flooded bank2 with a
+                  steady stream of releases holding a command back for some 90
+                  cycles across the reset. We have not built it, since it rests on
+                  cycle timing that the specification does not give. What else
+                  differs is a one-cycle acknowledge that can make a frame busy,
+                  which the specification allows while a node finishes an access,
+                  and a write launched on the very edge of the reset, whose
+                  outcome it does not fix.
+frl_top   106     bank0's byte alignment term. bank0's ring input is the top node's
+                  output register, which the same two-flop synchroniser clears on
+                  the same clk_ring edge, and which stays 0 in the first cycle
+                  after the reset because the top node is not yet aligned. bank0
+                  therefore aligns on its first edge whatever the term does. It is
+                  redundant in the assembled top.
+========= ======= ===================================================================
+
+Not run
+-------
+
+Gate-level simulation of the new runs was not run, and neither were the
+release's other checks. The ECO's bench, mutants and coverage with these
+checks are given in the Results of Tarpit window ECO.
