@@ -1752,23 +1752,37 @@ module frl_tb;
   endtask
 
   // The full verdict of a directed descriptor
-  // In a bank with every slot free, new flows take the slots in order, lowest first. Two of them are ended by a
-  // reset, a packet of one passes the lane with its old slot still in the bucket, and the next two new flows
-  // must get the ended slots back, the lower one first.
+  // In a bank with every slot free, 256 new flows take the slots in order, lowest first, until the bank is full.
+  // Resets then end every slot, and a zero-length packet of each flow passes the lane with its old slot still
+  // in the bucket. The same flows over their limit again must take the slots in the same order, so a slot that
+  // failed to come back would leave the last flow without one.
   localparam logic [63:0] TARPIT_SLOT = 64'h02;
   localparam logic [63:0] MASK_CODE = 64'h03;
 
+  task automatic slot_order_round(input int bank, input int flows [$], input int buckets [$], input int round);
+    int          probes [3];
+    logic [63:0] entry;
+
+    for (int k = 0; k < 256; k++)
+      desc_queue.push_back(tarpit_packet(4, flows[k], 32'ha000_0000 + 32'(round * 256 + k), 32'ha100_0000 + k,
+                                         FLAG_ACK, TARPIT_SLOT, MASK_CODE, 0, 0));
+    wait_directed($sformatf("new tarpit flows in slot order, round %0d", round));
+    ring_check(1 + bank, FREE_SLOTS, 0, 32'hffffffff, $sformatf("FREE_SLOTS after round %0d of the slot order check",
+                                                                 round));
+    probes = '{0, 128, 255};
+    foreach (probes[i]) begin
+      read_bucket(bank, buckets[probes[i]], entry);
+      if (!entry[55] || int'(entry[63:56]) != probes[i])
+        fail($sformatf("bank%0d, round %0d: new tarpit flow %0d holds flag %0d and slot %0d, expected slot %0d", bank,
+                       round, probes[i], entry[55], entry[63:56], probes[i]));
+    end
+  endtask
+
   task automatic slot_order_check();
-    localparam int FLOWS = 250;
-    localparam int LOW = 120;
     int          bank;
     int          free;
     int          buckets [$];
     int          flows [$];
-    int          later [2];
-    int          slots [2];
-    logic [15:0] window;
-    logic [63:0] entry;
     logic [191:0] quiet;
 
     roomiest_bank(bank, free);
@@ -1776,57 +1790,35 @@ module frl_tb;
       fail($sformatf("no bank has every tarpit slot free for the slot order check (at most %0d)", free));
       return;
     end
+
     // The refill checks hold the first five unused buckets.
-    unused_buckets(bank, FLOWS + 7, buckets);
-    if (buckets.size() < FLOWS + 7) begin
+    unused_buckets(bank, 261, buckets);
+    if (buckets.size() < 261) begin
       fail($sformatf("bank%0d has only %0d unused buckets for the slot order check", bank, buckets.size()));
       return;
     end
     buckets = buckets[5:$];
     foreach (buckets[i])
       flows.push_back(buckets[i] * 4 + bank);
-    window = 16'h0123;
-    tarpit_profile_zero(bank, window);
+    tarpit_profile_zero(bank, 16'h0123);
 
-    // new flows four cycles apart, each taking the lowest free slot
-    for (int k = 0; k < FLOWS; k++)
-      desc_queue.push_back(tarpit_packet(4, flows[k], 32'ha000_0000 + k, 32'ha100_0000 + k, FLAG_ACK, TARPIT_SLOT,
-                                         MASK_CODE, 0, 0));
-    wait_directed("new tarpit flows in slot order");
-    ring_check(1 + bank, FREE_SLOTS, 256 - FLOWS, 32'hffffffff, "FREE_SLOTS after new flows in slot order");
-    slots = '{LOW, FLOWS - 1};
-    foreach (slots[i]) begin
-      read_bucket(bank, buckets[slots[i]], entry);
-      if (!entry[55] || int'(entry[63:56]) != slots[i])
-        fail($sformatf("bank%0d: new tarpit flow %0d holds flag %0d and slot %0d, expected slot %0d", bank, slots[i],
-                       entry[55], entry[63:56], slots[i]));
-    end
+    slot_order_round(bank, flows, buckets, 0);
 
-    // resets end both slots; a zero-length packet of the higher flow then passes with the slot still named
-    desc_queue.push_back(tarpit_packet(5, flows[FLOWS - 1], 32'ha200_0000, 32'h0, FLAG_RST, TARPIT_ENDED,
-                                       MASK_REASON_ACK, 0, 0));
-    desc_queue.push_back(tarpit_packet(5, flows[LOW], 32'ha200_0001, 32'h0, FLAG_RST, TARPIT_ENDED, MASK_REASON_ACK,
-                                       0, 0));
-    wait_directed("resets of two tarpit flows");
+    // resets end every slot, then each flow passes a zero-length packet
+    for (int k = 0; k < 256; k++)
+      desc_queue.push_back(tarpit_packet(4, flows[k], 32'ha200_0000 + k, 32'h0, FLAG_RST, TARPIT_ENDED,
+                                         MASK_REASON_ACK, 0, 0));
+    wait_directed("resets of every tarpit flow");
     repeat (100) @(posedge clk_core);
-    quiet = make_descriptor(flows[FLOWS - 1], 0, 32'ha300_0000, 32'ha100_0000, FLAG_ACK, 32'(cycle));
-    desc_queue.push_back(directed(5, quiet, CHECK_FIXED, PASS_TAKEN, MASK_REASON_ACK, 0));
-
-    // two more new flows get the ended slots back
-    later = '{FLOWS, FLOWS + 1};
-    foreach (later[i])
-      desc_queue.push_back(tarpit_packet(5, flows[later[i]], 32'ha400_0000 + i, 32'ha500_0000 + i, FLAG_ACK,
-                                         TARPIT_SLOT, MASK_CODE, 0, 0));
-    wait_directed("new flows after two slots ended");
-    foreach (later[i]) begin
-      read_bucket(bank, buckets[later[i]], entry);
-      if (!entry[55] || int'(entry[63:56]) != slots[i])
-        fail($sformatf("bank%0d: a new tarpit flow got flag %0d and slot %0d, expected the ended slot %0d", bank,
-                       entry[55], entry[63:56], slots[i]));
+    ring_check(1 + bank, FREE_SLOTS, 256, 32'hffffffff, "FREE_SLOTS after every slot ended");
+    for (int k = 0; k < 256; k++) begin
+      quiet = make_descriptor(flows[k], 0, 32'ha300_0000 + k, 32'ha100_0000 + k, FLAG_ACK, 32'(cycle));
+      desc_queue.push_back(directed(2, quiet, CHECK_FIXED, PASS_TAKEN, MASK_REASON_ACK, 0));
     end
-    ring_check(1 + bank, FREE_SLOTS, 256 - FLOWS, 32'hffffffff, "FREE_SLOTS after the ended slots were taken again");
-    $display("spacing: bank%0d, %0d new flows took their slots in order, and slots %0d and %0d came back", bank,
-             FLOWS, slots[0], slots[1]);
+    wait_directed("zero-length packets of the ended flows");
+
+    slot_order_round(bank, flows, buckets, 1);
+    $display("spacing: bank%0d, 256 new flows took the slots in order twice, before and after every slot ended", bank);
   endtask
 
   function automatic logic [63:0] verdict_of(logic [191:0] d, logic [1:0] code, logic [1:0] reason, bit ack);
