@@ -12,17 +12,16 @@ We ran, at each level and in the checkout's root,
 
    signoff run -j 4 signoff/NAME.toml --only design,bench,mutants,coverage --out OUT/NAME
 
-with the bench of commit c9eae56 (frl_bank, frl_ack) and 73508d6 (frl_top),
-which differ only in eco/bench.patch. The figures before are those of the
+with the bench of commit 4463440. The figures before are those of the
 clean release runs of commit dc8007b, whose RTL and bench are unchanged up to
 4f90eff.
 
 ========= =========== =========== =============== =============== =======
 Level     All, before All, after  Control, before Control, after  RTL sim
 ========= =========== =========== =============== =============== =======
-frl_bank  26 of 30    29 of 30    16 of 20        19 of 20        11.5 s
-frl_ack   30 of 30    30 of 30    17 of 20        18 of 20        12.0 s
-frl_top   28 of 30    28 of 30    18 of 20        19 of 20        14.9 s
+frl_bank  26 of 30    29 of 30    16 of 20        19 of 20        12.2 s
+frl_ack   30 of 30    30 of 30    17 of 20        18 of 20        11.9 s
+frl_top   28 of 30    28 of 30    18 of 20        19 of 20        12.9 s
 ========= =========== =========== =============== =============== =======
 
 No mutant that the release runs caught is missed now. The bars are 26 of 30
@@ -38,8 +37,9 @@ An earlier draw of the whole design (``--seed 2``, on an older bench)
 caught 25 of 30, one short of the bar, which led to the refill
 checks at 2^20 to 2^25 cycles and the release and forced-cycle checks.
 
-The twelve runs together took 11.5 to 14.9 s of simulation, against 12.0 to
-14.3 s before, well under the 40 s allowed. Three runs simulate more cycles
+The twelve runs together took 11.9 to 12.9 s of simulation, against 12.0 to
+14.3 s before, well under the 40 s allowed. The time varies with the load of
+the machine by more than the new checks add. Three runs simulate more cycles
 now:
 
 ============ ============= ============
@@ -47,7 +47,7 @@ Run          Cycles before Cycles after
 ============ ============= ============
 headers      31,194        173,355
 sweep_wrap   79,389        145,210
-spacing      52,948        65,745
+spacing      52,948        72,957
 ============ ============= ============
 
 New checks
@@ -66,11 +66,11 @@ ageing       The forced walk check writes AGE_TICK 2 instead of 1, for which  fr
 corners      After the core reset, two writes of PROFILE_INDEX reach bank1    frl_bank 90
              and bank0 during their memory initialisation. Both must
              return busy and leave the register at 0.
-spacing      In a bank with every slot free, 250 new tarpit flows four        frl_bank 18 and 19
-             cycles apart must take slots 0 to 249 in order. Resets end
-             slots 249 and 120, a zero-length packet of the flow that held
-             249 passes the lane with the slot still in its bucket, and the
-             next two new flows must get slots 120 and 249 back.
+spacing      In a bank with every slot free, 256 new tarpit flows four        frl_bank 18 and 19
+             cycles apart must take slots 0 to 255 in order. Resets then
+             end every slot, each flow passes a zero-length packet with
+             its old slot still in its bucket, and the same flows over
+             their limit again must take the slots in the same order.
 sweep_wrap   After the case, 65,800 descriptors flood bank2, with a ring      frl_bank 105,
              bucket read 20,000 descriptors in. The command's forced cycle    frl_top 95
              is not a sweep, so exactly one forced sweep cycle must come
@@ -83,9 +83,9 @@ headers      Tarpit packets in all banks, with JOB_TIMEOUT 1 and every        fr
 
 The slot map's two mutants each act on a single slot, because synthesis
 splits the 256 compares: the returned mask of slot 120 and the taken mask
-of slot 249. The slot order check ends exactly these two slots. A mutant of
-another slot's compare would survive it unless that slot were also ended
-and taken again.
+of slot 249. The slot order check ends every slot and reads back the slots
+of the first, the 129th and the last flow in each round, so a mutant of any
+slot's compare leaves the last flow without a slot.
 
 The directed parts run after each case's own traffic and closing reads.
 The slot order check needs a bank with all 256 slots free, which the
@@ -137,12 +137,12 @@ frl_top   11, 20  bank2's crossing never cancels an access caught by a ring rese
                   cycles for the lane unless releases take the forced cycles
                   ahead of it, so the test would need a flooded bank2 with a
                   steady stream of releases holding a command back for some 90
-                  cycles across the reset. We have not built it, since it rests on
-                  cycle timing that the specification does not give. What else
-                  differs is a one-cycle acknowledge that can make a frame busy,
-                  which the specification allows while a node finishes an access,
-                  and a write launched on the very edge of the reset, whose
-                  outcome it does not fix.
+                  cycles across the reset. A first attempt, with the ageing walk
+                  ending 120 slots in a flooded bank2, was not kept (see below).
+                  What else differs is a one-cycle acknowledge that can make a
+                  frame busy, which the specification allows while a node
+                  finishes an access, and a write launched on the very edge of
+                  the reset, whose outcome it does not fix.
 frl_top   106     bank0's byte alignment term. bank0's ring input is the top node's
                   output register, which the same two-flop synchroniser clears on
                   the same clk_ring edge, and which stays 0 in the first cycle
@@ -157,3 +157,11 @@ Not run
 Gate-level simulation of the new runs was not run, and neither were the
 release's other checks. The ECO's bench, mutants and coverage with these
 checks are given in the Results of Tarpit window ECO.
+
+The attempt on mutants 11 and 20 was not kept. The read sent after the ring
+reset came back with its own data on the RTL, but the runs stopped before
+the mutants could be judged. Flood descriptors to bank2 that met forced
+cycles for both the releases and the command came back after 17 cycles, and the bench, which counts a descriptor as
+uncontended whenever verdict_ready has been high for 24 cycles, failed them
+against the 16-cycle limit. We have not settled whether such a flood counts
+as contention in the specification's latency target.
