@@ -1751,7 +1751,6 @@ module frl_tb;
              marks[2], marks[3]);
   endtask
 
-  // The full verdict of a directed descriptor
   // In a bank with every slot free, 256 new flows take the slots in order, lowest first, until the bank is full.
   // Resets then end every slot, and a zero-length packet of each flow passes the lane with its old slot still
   // in the bucket. The same flows over their limit again must take the slots in the same order, so a slot that
@@ -1821,6 +1820,7 @@ module frl_tb;
     $display("spacing: bank%0d, 256 new flows took the slots in order twice, before and after every slot ended", bank);
   endtask
 
+  // The full verdict of a directed descriptor
   function automatic logic [63:0] verdict_of(logic [191:0] d, logic [1:0] code, logic [1:0] reason, bit ack);
     return {d[146:115], d[26:11], d[10:0], reason, ack, code};
   endfunction
