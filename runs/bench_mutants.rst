@@ -154,9 +154,30 @@ frl_top   106     bank0's byte alignment term. bank0's ring input is the top nod
 Not run
 -------
 
-Gate-level simulation of the new runs was not run, and neither were the
-release's other checks. The ECO's bench, mutants and coverage with these
-checks are given in the Results of Tarpit window ECO.
+The ECO's bench, mutants and coverage with these checks are given in the
+Results of Tarpit window ECO. The release's layout checks do not read the
+bench and were not run again.
+
+The same four checks and the lock check ran again on commit a94e532 (the
+bench of 4463440 with one comment moved), with the same counts and 100%
+coverage at each level. Gate-level simulation of every run, on the
+synthesised and the final netlists of the build of record (2fa224b, which
+the clean make signoff rebuilt identically), passed at every level, for
+the frozen design and the ECO:
+
+.. code-block:: sh
+
+   signoff run -j 3 signoff/NAME.toml --only gatesim --out OUT/NAME
+
+============ ================ =======
+Level        gatesim          Time
+============ ================ =======
+frl_bank     24 of 24 passed  252 s
+frl_ack      24 of 24 passed  398 s
+frl_top      24 of 24 passed  256 s
+frl_bank_eco 24 of 24 passed  257 s
+frl_top_eco  24 of 24 passed  257 s
+============ ================ =======
 
 The attempt on mutants 11 and 20 was not kept. The read sent after the ring
 reset came back with its own data on the RTL, but the runs stopped before
