@@ -318,6 +318,11 @@ module frl_tb;
   int          latency_least = 1000;
   int          latency_uncontended_most = -1;
   int          latency_uncontended_count = 0;
+
+  // Forced lane cycle check
+  bit          forced_latency_check = 0;
+  longint      lane_stalls [$];
+  int          forced_latency_count [18];
   logic [31:0] random_state = 32'h6a09_e667;
 
   // Header return policy
@@ -443,6 +448,7 @@ module frl_tb;
     int           bank;
     logic [63:0]  value;
     logic [63:0]  mask;
+    int           stalls;
 
     verdicts_seen++;
     if (outstanding.size() == 0) begin
@@ -458,12 +464,22 @@ module frl_tb;
       latency_most = latency;
     if (latency < latency_least)
       latency_least = latency;
-    if (verdict_ready_since <= item.taken_at - 24) begin
+    stalls = forced_latency_check ? lane_stalls_after(item.taken_at) : 0;
+    if (verdict_ready_since <= item.taken_at - 24 && stalls > 0) begin
+      if (latency > 14 + stalls || latency > 17)
+        fail($sformatf("verdict latency %0d cycles after %0d stalls of desc_ready (limit 14 plus one a stall, %s",
+                       latency, stalls, $sformatf("at most 17): %s", verdict_text(v))));
+      if (latency < 18)
+        forced_latency_count[latency]++;
+    end else if (verdict_ready_since <= item.taken_at - 24) begin
       latency_uncontended_count++;
       if (latency > latency_uncontended_most)
         latency_uncontended_most = latency;
       if (latency > 16)
         fail($sformatf("verdict latency %0d cycles on an uncontended descriptor (limit 16): %s", latency,
+                       verdict_text(v)));
+      if (forced_latency_check && latency != 14)
+        fail($sformatf("verdict latency %0d cycles with no stall in a flood, expected 14: %s", latency,
                        verdict_text(v)));
     end
     if (latency < 2)
@@ -580,6 +596,8 @@ module frl_tb;
     desc_valid = desc_offering;
     desc_data = desc_offering ? desc_current.data : 192'h0;
     ready = desc_ready;
+    if (forced_latency_check && !ready && core_low_edges == 0)
+      lane_stalls.push_back(cycle);
     if (desc_offering && ready) begin
       outstanding.push_back('{desc: desc_current, taken_at: cycle});
       if (outstanding.size() > outstanding_most)
@@ -3022,6 +3040,96 @@ module frl_tb;
                first - from);
   endtask
 
+  // Stalls of desc_ready in the six cycles after a descriptor is taken
+  function automatic int lane_stalls_after(longint taken);
+    int count;
+    count = 0;
+    for (int i = lane_stalls.size() - 1; i >= 0 && lane_stalls[i] > taken; i--)
+      if (lane_stalls[i] <= taken + 6)
+        count++;
+    return count;
+  endfunction
+
+  // A flood of bank2 in which three slot releases and a ring bucket command wait together. The arbiter grants
+  // each forced cycle to the first waiting operation, so a second release can take the cycle that the command
+  // forced, and the command forces again two cycles later. Up to three forced cycles, never adjacent, can then
+  // fall on one descriptor's way into the lane. Each costs it one cycle, so its verdict comes 17 cycles after it
+  // was taken, and one without a stall comes after 14.
+  task automatic forced_cycle_latency_check();
+    localparam int FLOOD_LENGTH = 400;
+    localparam int RELEASES = 3;
+    localparam int COMMAND_AT = 40;
+    int          bank;
+    int          hop;
+    int          buckets [$];
+    int          flood;
+    int          flows [$];
+    logic [63:0] frames [$];
+    logic [63:0] returned;
+    int          count;
+    bit          exempt;
+    int          first_frame;
+    logic [31:0] free_before;
+
+    bank = 2;
+    hop = 1 + bank;
+    ring_read(hop, FREE_SLOTS, free_before);
+    tarpit_profile_zero(bank, 16'h100);
+    post_write(hop, RETRY_LIMIT, 32'd200);
+    post_profile(bank, 30, 16'h0, 24'hffffff, 2'd0);
+    unused_buckets(bank, 2 + RELEASES, buckets);
+    flood = buckets[0];
+    post_bucket(bank, flood, bucket_entry(24'hffffff, 26'h0, 5'd30, 1'b0, 8'h0));
+    post_write(hop, BUCKET_INDEX, buckets[1]);
+    ring_sync();
+    for (int k = 0; k < RELEASES; k++)
+      flows.push_back(buckets[2 + k] * 4 + bank);
+    foreach (forced_latency_count[i])
+      forced_latency_count[i] = 0;
+
+    // The RSTs move one descriptor a round against the command, since only some phases stack three stalls.
+    for (int rst_at = 160; rst_at < 200; rst_at++) begin
+      for (int k = 0; k < RELEASES; k++)
+        desc_queue.push_back(tarpit_packet(5, flows[k], 32'h7000_0000 + k, 32'h7100_0000 + k, FLAG_ACK, TARPIT_ACK,
+                                           MASK_REASON_ACK, 0, 0));
+      wait_directed("slots for the forced cycle check");
+      repeat (50) @(posedge clk_core);
+
+      lane_stalls.delete();
+      forced_latency_check = 1;
+      for (int k = 0; k < FLOOD_LENGTH; k++)
+        if (k >= rst_at && k < rst_at + 4 * RELEASES && (k - rst_at) % 4 == 0)
+          desc_queue.push_back(tarpit_packet(0, flows[(k - rst_at) / 4], 32'h7200_0000, 32'h0, FLAG_RST, TARPIT_ENDED,
+                                             MASK_REASON_ACK, 0, 0));
+        else
+          desc_queue.push_back(directed(k == 0 ? 2 : 0, make_descriptor(flood * 4 + bank, 0, 32'(k), 32'(k), FLAG_ACK,
+                                                                        32'(k)), CHECK_FIXED, PASS_TAKEN,
+                                        MASK_REASON_ACK, 0));
+      while (desc_queue.size() > FLOOD_LENGTH - COMMAND_AT)
+        @(posedge clk_core);
+      frames = '{make_frame(hop, COMMAND_WRITE, BUCKET_COMMAND, 32'd0)};
+      u_ring.send(frames, first_frame);
+      wait_verdicts("flood with forced cycles");
+      forced_latency_check = 0;
+      u_ring.collect(first_frame, returned, count, exempt);
+      if (check_return(frames[0], returned, count, exempt) != STATUS_ACCEPTED)
+        fail($sformatf("bucket command in the forced cycle check not accepted, RSTs from %0d", rst_at));
+      ring_sync();
+
+      for (int i = 1; i < lane_stalls.size(); i++)
+        if (lane_stalls[i] == lane_stalls[i - 1] + 1)
+          fail($sformatf("desc_ready low two cycles in a row at cycle %0d in a flood of bank%0d", lane_stalls[i],
+                         bank));
+      repeat (100) @(posedge clk_core);
+    end
+    ring_check(hop, FREE_SLOTS, free_before, 32'hffffffff, "FREE_SLOTS after the forced cycle check");
+
+    if (forced_latency_count[17] == 0)
+      fail("no descriptor met three forced lane cycles in the forced cycle check");
+    $display("tarpit_slots: descriptors behind forced lane cycles, latency 15: %0d, 16: %0d, 17: %0d",
+             forced_latency_count[15], forced_latency_count[16], forced_latency_count[17]);
+  endtask
+
   // ------------------------------------------------------------------
   // The run
   // ------------------------------------------------------------------
@@ -3121,7 +3229,10 @@ module frl_tb;
         sweep_flood_check(2);
         directed_part = 0;
       end
-      "tarpit_slots": tarpit_slot_checks();
+      "tarpit_slots": begin
+        tarpit_slot_checks();
+        forced_cycle_latency_check();
+      end
       "mixed": release_race_checks();
       "corners": large_length_checks();
       "spacing": begin
