@@ -181,6 +181,18 @@ count of the cycles it has waited. When a release has waited 16 cycles, a
 ring command 64, or the sweeper 65,536, the bank lowers req_ready for one
 cycle, so the next cycle has no packet and the waiting operation takes it.
 
+The free cycle goes to the first waiting operation in that order, which is
+not always the one that forced it. With two or more releases queued behind
+a flood and a ring command waiting, a second release can take the cycle
+that the command forced, and the command forces again two cycles later.
+req_ready is never low in two cycles in a row, but it can fall every other
+cycle. The front end holds three descriptors (the two input register
+entries and the dispatch register), so one descriptor can meet at most
+three of these stalls on its way into the lane, and its verdict then comes
+after 17 cycles. We count forced lane cycles as contention for the bank's
+lane. Without them the latency is 14 cycles, and the bench checks both
+figures.
+
 The sweeper walks the 512 buckets in order. With one forced cycle at least
 every 65,536 cycles, every entry is visited within 512 x 65,536 = 2^25
 cycles, half the range of the last update field. Only a flood on one bank

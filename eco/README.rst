@@ -165,10 +165,10 @@ Patched bench on frozen RTL         fails, 8 of 12 runs       fails, 8 of 12 run
 Frozen bench on frozen RTL          16 of 16                  16 of 16
 Coverage, lines and branches        100% (575), 100% (253)    100% (955), 100% (412)
 Mutants, all and control            29 of 30, 19 of 20        28 of 30, 19 of 20
-Simulation time of the 12 runs      14.1 s                    12.0 s
+Simulation time of the 12 runs      12.9 s                    12.9 s
 =================================== ========================= =========================
 
-The last three rows are from ``make eco-bench`` on commit 4463440, whose
+The last three rows are from ``make eco-bench`` on commit 60d06e1, whose
 bench has the checks that the record Bench and mutants describes. The rows
 above them are from the release.
 

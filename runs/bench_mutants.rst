@@ -39,7 +39,10 @@ checks at 2^20 to 2^25 cycles and the release and forced-cycle checks.
 
 The twelve runs together took 11.9 to 12.9 s of simulation, against 12.0 to
 14.3 s before, well under the 40 s allowed. The time varies with the load of
-the machine by more than the new checks add. Three runs simulate more cycles
+the machine by more than the new checks add. With the forced cycle check
+(below, commit 60d06e1) and the three levels run side by side, they took
+23.9 to 27.4 s, against 16.6 to 19.9 s for a94e532 run the same way; the
+mutant counts and coverage were unchanged. Three runs simulate more cycles
 now:
 
 ============ ============= ============
@@ -169,20 +172,59 @@ the frozen design and the ECO:
 
    signoff run -j 3 signoff/NAME.toml --only gatesim --out OUT/NAME
 
-============ ================ =======
-Level        gatesim          Time
-============ ================ =======
-frl_bank     24 of 24 passed  252 s
-frl_ack      24 of 24 passed  398 s
-frl_top      24 of 24 passed  256 s
-frl_bank_eco 24 of 24 passed  257 s
-frl_top_eco  24 of 24 passed  257 s
-============ ================ =======
+============ ================ ======= ===================
+Level        gatesim          Time    Again on 60d06e1
+============ ================ ======= ===================
+frl_bank     24 of 24 passed  252 s   24 of 24, 222 s
+frl_ack      24 of 24 passed  398 s   24 of 24, 337 s
+frl_top      24 of 24 passed  256 s   24 of 24, 230 s
+frl_bank_eco 24 of 24 passed  257 s   24 of 24, 225 s
+frl_top_eco  24 of 24 passed  257 s   24 of 24, 228 s
+============ ================ ======= ===================
+
+The last column is the same run with the forced cycle check of commit
+60d06e1, whose bench, mutants and coverage also gave the counts above.
 
 The attempt on mutants 11 and 20 was not kept. The read sent after the ring
 reset came back with its own data on the RTL, but the runs stopped before
 the mutants could be judged. Flood descriptors to bank2 that met forced
-cycles for both the releases and the command came back after 17 cycles, and the bench, which counts a descriptor as
-uncontended whenever verdict_ready has been high for 24 cycles, failed them
-against the 16-cycle limit. We have not settled whether such a flood counts
-as contention in the specification's latency target.
+cycles for both the releases and the command came back after 17 cycles, and
+the bench, which then counted a descriptor as uncontended whenever
+verdict_ready had been high for 24 cycles, failed them against the 16-cycle
+limit.
+
+Latency behind forced lane cycles
+---------------------------------
+
+A scratch probe of that flood traced the third cycle to the arbiter. It
+grants each free cycle to the first waiting operation (release, then ring
+command, then sweep), so with releases queued a second release takes the
+cycle that the command forced, and the command forces again two cycles
+later. req_ready never falls in two cycles in a row
+(rtl/frl_bank_arbiter.sv, the req_ready register), but it can fall every
+other cycle, and the front end holds three descriptors. Latency was 14 plus
+the stalls of desc_ready in the six cycles after a descriptor was taken for
+every flood descriptor of the probe, with up to four releases and the ring
+command (and in 20 floods of 65,700 descriptors the sweeper too), and never
+above 17:
+
+=========================== ===== =========== ====================
+Releases queued (+ command) Runs  Most cycles Descriptors at 17
+=========================== ===== =========== ====================
+0                           6     15          0
+1                           240   16          0
+2                           240   17          15
+3                           240   17          46
+4                           240   17          98
+=========================== ===== =========== ====================
+
+We count forced lane cycles as contention for the bank's lane, so the
+16-cycle target holds with 14 cycles. The tarpit_slots run now checks the
+case with three releases and the command over 40 phases of the RSTs. A
+descriptor taken without a stall of desc_ready must get its verdict after
+exactly 14 cycles, one with stalls after at most 14 plus one a stall and
+17 in all, no two stalls may be adjacent, and at least one descriptor must
+reach 17 (on 60d06e1: 240 at 15, 57 at 16 and 42 at 17). The adjacency
+assertion fails, as the bench's older check does, on a scratch arbiter
+whose req_ready stays low while force_cycle holds. The latency bound
+itself has not been shown failing on a bad design.
