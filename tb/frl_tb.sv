@@ -168,6 +168,12 @@ module frl_tb;
   always @(posedge clk_core)
     cycle <= cycle + 1;
 
+  // Time of the last clk_core edge, to place clk_ring edges within its period
+  real core_edge_time = 0.0;
+
+  always @(posedge clk_core)
+    core_edge_time = $realtime;
+
   // ------------------------------------------------------------------
   // Failures and the end of a run
   // ------------------------------------------------------------------
@@ -2303,6 +2309,99 @@ module frl_tb;
                      entries[2]));
   endtask
 
+  // A ring reset catches a bucket command of bank2 while it waits for the flooded lane, and the first write after
+  // the reset is sent as early as the node takes frames. The node must accept it and carry it out. The command
+  // still finishes in the lane some 75 cycles after it started, close to that write's byte 1, so an answer of the
+  // cancelled command that leaked through the crossing would turn the write away as busy. Only some phases of
+  // the two clocks show such a leak, so each trial starts at its own phase of clk_ring within clk_core.
+  task automatic reset_ring_waiting_command_check();
+    localparam int TRIALS = 32;
+    localparam int FLOOD_LENGTH = 400;
+    int          bank;
+    int          hop;
+    int          buckets [$];
+    int          serial;
+    int          later;
+    logic [63:0] frames [$];
+    logic [63:0] returned;
+    int          count;
+    bit          exempt;
+    int          status;
+    int          polls;
+    logic [31:0] value;
+    logic [31:0] index;
+    int          taken;
+    real         phase;
+    logic [191:0] d;
+
+    bank = 2;
+    hop = 1 + bank;
+    unused_buckets(bank, 3, buckets);
+    taken = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      index = 32'(trial % 31 + 1);
+
+      // a clk_ring edge at this trial's phase of clk_core
+      phase = period_ns * trial / TRIALS;
+      do
+        @(posedge clk_ring);
+      while ($realtime - core_edge_time < phase || $realtime - core_edge_time >= phase + 2.0 * period_ns / TRIALS);
+
+      // flood, then the command
+      for (int k = 0; k < FLOOD_LENGTH; k++) begin
+        d = make_descriptor(buckets[2] * 4 + bank, 0, 32'(k), 32'(k), FLAG_ACK, 32'(trial * FLOOD_LENGTH + k));
+        desc_queue.push_back(directed(k == 0 ? 2 : 0, d, CHECK_FIXED, PASS_TAKEN, MASK_REASON_ACK, 0));
+      end
+      repeat (4) @(posedge clk_ring);
+      u_ring.send('{make_frame(hop, COMMAND_WRITE, BUCKET_COMMAND, 32'd0)}, serial);
+      while (!u_ring.frame_sent(serial))
+        @(posedge clk_ring);
+
+      // the reset, one clk_ring cycle after the command crossed into clk_core
+      repeat (hop - 1) @(posedge clk_ring);
+      rst_ring_n <= 0;
+      repeat (4) @(posedge clk_ring);
+      rst_ring_n <= 1;
+      repeat (2) @(posedge clk_ring);
+      frames = '{make_frame(hop, COMMAND_WRITE, PROFILE_INDEX, index)};
+      u_ring.send(frames, later);
+      u_ring.collect(serial, returned, count, exempt);
+      u_ring.collect(later, returned, count, exempt);
+      if (desc_queue.size() == 0)
+        fail($sformatf("trial %0d: the flood of bank%0d ended before the write after the ring reset", trial, bank));
+
+      // A frame this early may still be dropped whole, but one that was taken must be accepted and done.
+      if (count == 8) begin
+        taken++;
+        status = check_return(frames[0], returned, count, 0);
+        if (status != STATUS_ACCEPTED) begin
+          fail($sformatf("trial %0d: the first write to bank%0d after a ring reset that caught a bucket command %s %0d",
+                         trial, bank, "came back with status", status));
+        end else begin
+          status = STATUS_PENDING;
+          polls = 0;
+          while (status == STATUS_PENDING && polls < 50) begin
+            ring_access(hop, COMMAND_RESULT, PROFILE_INDEX, 32'h0, status, value);
+            polls++;
+          end
+          if (status != STATUS_DONE || value !== 32'h0)
+            fail($sformatf("trial %0d: the write after a ring reset that caught a bucket command finished with %s",
+                           trial, $sformatf("status %0d and data %08h, expected done and 0", status, value)));
+          ring_check(hop, PROFILE_INDEX, index, 32'hffffffff, "PROFILE_INDEX written after a ring reset");
+        end
+      end else if (count != 0) begin
+        fail($sformatf("trial %0d: a frame sent just after the ring reset came back with %0d of its 8 bytes", trial,
+                       count));
+      end
+      wait_verdicts($sformatf("flood of bank%0d across a ring reset", bank));
+    end
+    ring_write(hop, PROFILE_INDEX, 32'd0);
+    if (taken < TRIALS / 2)
+      fail($sformatf("only %0d of %0d writes sent just after a ring reset were taken", taken, TRIALS));
+    $display("ring_busy: %0d of %0d writes just after a ring reset that caught a bucket command were taken", taken,
+             TRIALS);
+  endtask
+
   // Every register's reset value, its writable bits, unused addresses and malformed frames
   typedef struct {
     int          hop;
@@ -3244,7 +3343,10 @@ module frl_tb;
         timeout_carry_check();
       end
       "ageing": forced_walk_checks();
-      "ring_busy": ring_busy_checks();
+      "ring_busy": begin
+        ring_busy_checks();
+        reset_ring_waiting_command_check();
+      end
       default: directed_part = 0;
     endcase
     if (directed_part)
