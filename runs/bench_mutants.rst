@@ -130,22 +130,6 @@ frl_ack   95      A term of oldest_tick_valid. The mutant only times out the old
                   JOB_TIMEOUT x 64, and does not give the phase of the 64-cycle
                   timeout tick, so a test cannot say which count such a job must
                   land in.
-frl_top   11, 20  bank2's crossing never cancels an access caught by a ring reset
-                  (11), or never sees the ring reset at all (20). The old access's
-                  answer would then be taken for the answer of a new access, but
-                  only if the new one reached the core side before the old one
-                  ended. After a one-cycle ring reset a new frame needs the
-                  synchroniser, three node delays and its eight bytes at 125 MHz,
-                  about 100 clk_core cycles. A bucket command waits at most 64
-                  cycles for the lane unless releases take the forced cycles
-                  ahead of it, so the test would need a flooded bank2 with a
-                  steady stream of releases holding a command back for some 90
-                  cycles across the reset. A first attempt, with the ageing walk
-                  ending 120 slots in a flooded bank2, was not kept (see below).
-                  What else differs is a one-cycle acknowledge that can make a
-                  frame busy, which the specification allows while a node
-                  finishes an access, and a write launched on the very edge of
-                  the reset, whose outcome it does not fix.
 frl_top   106     bank0's byte alignment term. bank0's ring input is the top node's
                   output register, which the same two-flop synchroniser clears on
                   the same clk_ring edge, and which stays 0 in the first cycle
@@ -191,7 +175,8 @@ the mutants could be judged. Flood descriptors to bank2 that met forced
 cycles for both the releases and the command came back after 17 cycles, and
 the bench, which then counted a descriptor as uncontended whenever
 verdict_ready had been high for 24 cycles, failed them against the 16-cycle
-limit.
+limit. The check that now catches both mutants is described under "Ring
+reset across a waiting bucket command".
 
 Latency behind forced lane cycles
 ---------------------------------
@@ -228,3 +213,73 @@ reach 17 (on 60d06e1: 240 at 15, 57 at 16 and 42 at 17). The adjacency
 assertion fails, as the bench's older check does, on a scratch arbiter
 whose req_ready stays low while force_cycle holds. The latency bound
 itself has not been shown failing on a bad design.
+
+Ring reset across a waiting bucket command
+------------------------------------------
+
+Mutants 11 and 20 of the top keep bank2's crossing from cancelling an
+access that a ring reset caught: the cancelled flag is never set (11), or
+the core side never sees the ring reset (20). The plan was to make the old
+command's answer show up as the answer of a new access. That needs the new
+access to reach clk_core while the old command still waits for the lane,
+and we found it out of reach. In a scratch copy of the bench on the RTL, a
+bucket command met a four-cycle ring reset one clk_ring cycle after it
+crossed, and the first write that the node could take after the reset
+reached clk_core 144 cycles after the command started. A flood of bank2,
+with 106 slots ageing out at once to keep the release queue full, held the
+command for 82 cycles, and it finished 92 cycles after it started. Releases
+cannot hold it much longer. Once the command forces, every other lane cycle
+is free, and the tarpit unit refills the four-entry queue at most once in
+three cycles (the arbiter's coverage exclusion gives the same bound). The
+specification's shortest ring reset is four clk_ring cycles, so the gap
+cannot be closed within it.
+
+The mutants show in another way. With either of them the cancelled command
+still raises the acknowledge when it leaves the lane, for one clk_core
+cycle, since the request has already fallen. If a clk_ring edge falls in
+that cycle, the node sees its crossing busy for one clk_ring cycle. When
+the first write after the reset has its byte 1 in that cycle, it comes back
+busy and is dropped. The earlier record took such a busy as allowed while a
+node finishes an access. We read the Ring section of the interface
+specification the other way. A ring reset clears both ends of the crossing,
+the caught access reports failed, and frames get busy only while either side
+is in reset or the core side is starting up, or while the node holds an
+access. None of these holds for the first write after the reset, so that
+write must be accepted and carried out.
+
+The ring_busy run checks this in 32 trials after its own directed part.
+Each trial picks a clk_ring edge at its own phase within the clk_core
+period, floods bank2 with zero-length packets, and sends a bucket read
+(BUCKET_COMMAND 0) four clk_ring cycles later. rst_ring_n is held low for
+four clk_ring cycles from one cycle after the command crossed, and a write
+of PROFILE_INDEX follows two clk_ring cycles after it rises. A write taken
+by the node must come back accepted, its result must be done with data 0,
+and PROFILE_INDEX must read back the written value. A write dropped whole,
+which the specification allows this close to the reset, is not judged, and
+at least half must be taken. The old command finishes some 75 cycles after
+it started, near that write's byte 1, and only the phases from about 0.6 of
+a clk_core period put a clk_ring edge inside the one-cycle acknowledge.
+
+On the RTL all 32 writes were taken and passed. With either mutant trials
+19 to 26 came back busy, and the run stopped at eight failures::
+
+   BENCH FAIL ring_busy at 58207217 (cycle 61660): trial 19: the first write to bank2 after a ring reset that caught a bucket command came back with status 2
+
+We ran, on commit 9407f80,
+
+.. code-block:: sh
+
+   signoff run -j 4 signoff/frl_top.toml --only design,bench,mutants,coverage --out OUT/frl_top
+
+========= ================ ================ ==================== ==================== ========
+Level     All, before      All, after       Control, before      Control, after       Coverage
+========= ================ ================ ==================== ==================== ========
+frl_top   28 of 30         30 of 30         19 of 20             19 of 20             100%
+========= ================ ================ ==================== ==================== ========
+
+Only mutants 11 and 20 changed, both now caught by ring_busy, and no mutant
+that was caught before is missed. The control survivor is still 106. The
+workload figures are unchanged (1000 descriptors per 1,000 cycles, 14
+cycles, 8.0, 44,355 cycles). ring_busy simulates 78,558 cycles instead of
+46,338 and took 1.2 s, and the twelve runs took 21.7 s together while the
+ECO bench ran beside them.

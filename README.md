@@ -111,15 +111,12 @@ unchanged.
   10 ps input hold margin of the top's repairs (flow/top_hold.tcl) covers
   the 7 ps by which flat timing reads the top's inputs tighter, with little
   to spare.
-- Seven mutants survive the bench (runs/bench_mutants.rst, "Survivors"):
+- Five mutants survive the bench (runs/bench_mutants.rst, "Survivors"):
   in the bank the tarpit macro's enable and the RST term of the
   retransmission test, whose effects no output of the top shows; in the
   ACK partition an IPv4 fold step that is redundant and a term of the job
   timeout whose effect the specification's timeout window allows; at the
-  top bank2's crossing's cancelled flag and one of its synchroniser
-  stages, which need a command held back across a ring reset that no
-  test reaches yet, and bank0's byte alignment, redundant in the
-  assembled top.
+  top bank0's byte alignment, redundant in the assembled top.
 - A descriptor that meets forced lane cycles takes up to 17 cycles to its
   verdict. In a flood of one bank with two or more slot releases and a
   ring command waiting, req_ready can fall every other cycle, and one
