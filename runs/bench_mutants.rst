@@ -269,17 +269,27 @@ We ran, on commit 9407f80,
 
 .. code-block:: sh
 
-   signoff run -j 4 signoff/frl_top.toml --only design,bench,mutants,coverage --out OUT/frl_top
+   signoff run -j 4 signoff/NAME.toml --only design,bench,mutants,coverage --out OUT/NAME
+
+at each level, with the figures before from the runs of commit 60d06e1.
 
 ========= ================ ================ ==================== ==================== ========
 Level     All, before      All, after       Control, before      Control, after       Coverage
 ========= ================ ================ ==================== ==================== ========
+frl_bank  29 of 30         29 of 30         19 of 20             19 of 20             100%
+frl_ack   30 of 30         30 of 30         18 of 20             18 of 20             100%
 frl_top   28 of 30         30 of 30         19 of 20             19 of 20             100%
 ========= ================ ================ ==================== ==================== ========
 
-Only mutants 11 and 20 changed, both now caught by ring_busy, and no mutant
-that was caught before is missed. The control survivor is still 106. The
+Only mutants 11 and 20 of the top changed, both now caught by ring_busy, and
+no mutant that was caught before is missed at any level. The top's control
+survivor is still 106. The
 workload figures are unchanged (1000 descriptors per 1,000 cycles, 14
 cycles, 8.0, 44,355 cycles). ring_busy simulates 78,558 cycles instead of
 46,338 and took 1.2 s, and the twelve runs took 21.7 s together while the
 ECO bench ran beside them.
+
+The ECO's bench, mutants and coverage (make eco-bench) passed on the same
+commit, with 29 of 30 and 19 of 20 for the ECO bank and 30 of 30 and 19 of
+20 for the ECO top. The bench patch still applies with offsets alone, and
+make eco-cases passes. Gate-level simulation of the new trials was not run.
