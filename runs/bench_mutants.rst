@@ -292,4 +292,11 @@ ECO bench ran beside them.
 The ECO's bench, mutants and coverage (make eco-bench) passed on the same
 commit, with 29 of 30 and 19 of 20 for the ECO bank and 30 of 30 and 19 of
 20 for the ECO top. The bench patch still applies with offsets alone, and
-make eco-cases passes. Gate-level simulation of the new trials was not run.
+make eco-cases passes.
+
+On commit 9605867 the top's lock, design, bench, mutants and coverage ran
+again from the checkout, with the same counts (30 of 30, 19 of 20, 19.2 s
+of simulation). Gate-level simulation of every run, the new trials among
+them, passed at every level on the netlists of the build of record (24 of
+24 each for frl_bank, frl_ack, frl_top, frl_bank_eco and frl_top_eco, 305
+to 473 s at two threads each).

@@ -85,6 +85,8 @@ flat ECO, clean rel. dc8007b flat      +3.5   0      +2.3                       
 bench, new checks    4463440 RTL bench                                                 Bench and mutants
 gatesim, new checks  a94e532 gatesim                                                   Bench and mutants
 bench, forced cycles 60d06e1 RTL bench                                                 Bench and mutants
+bench, ring reset    9605867 RTL bench                                                 Bench and mutants
+gatesim, ring reset  9605867 gatesim                                                   Bench and mutants
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells

@@ -53,7 +53,7 @@ the figures before and after.
 | Descriptor-to-verdict latency | at most 16 cycles without contention | 14 for all 500 descriptors of pass, drop and tarpit traffic; behind forced lane cycles at most 17 (Known misses) | scripts/latency.py in the clean make signoff at dc8007b; bench tarpit_slots run at 60d06e1 |
 | ACK lane interval | at most 8 cycles | 8.0 (one lane) | same runs |
 | Coverage, lines and branches | at least 90% | 100% and 100% at every level: no point uncovered, and the bank arbiter's unreachable counter saturation points left out with their reasons (runs/clean_release_1.0.txt lists the checks; signoff's notes give the reasons) | whole runs in the clean make signoff at dc8007b |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | bank 29 and 19, ACK 30 and 18, top 28 and 19 (26 and 16, 30 and 17, 28 and 18 in the clean make signoff) | `signoff run --only lock,design,bench,mutants,coverage` at a94e532 and 60d06e1 (runs/bench_mutants.rst) |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | bank 29 and 19, ACK 30 and 18, top 30 and 19 (26 and 16, 30 and 17, 28 and 18 in the clean make signoff) | `signoff run --only lock,design,bench,mutants,coverage` at 60d06e1 and, for the top, 9605867 (runs/bench_mutants.rst) |
 | Scan flush, every chain of the routed netlists | all pass | 4 bank, 4 ACK and 22 top chains pass, and the ECO bank's 4 and the ECO top's 22 | scripts/scan_flush.py in the clean make signoff at dc8007b |
 | No control output unknown after reset | none | none of 14, on the frozen and the patched RTL | scripts/reset_x_sim.py in the clean make signoff at dc8007b |
 | Static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.80%, ACK 0.29%, top 0.98%; bank and top added 1.78% (VDD) and 1.54% (VSS) | whole runs and scripts/check_targets.py in the clean make signoff at dc8007b |
