@@ -420,8 +420,9 @@ Address Name              Type Reset   Content
 0x0012  BUCKET_HIGH       RW   0       Entry bits 63:32
 0x0013  BUCKET_COMMAND    WO           Write 0: read the entry into BUCKET_LOW and
                                        BUCKET_HIGH. Write 1: write them to the
-                                       entry. The access finishes when the lane
-                                       has done it.
+                                       entry, with the tarpit flag and slot as
+                                       described below. The access finishes when
+                                       the lane has done it.
 0x0018  PROFILE_INDEX     RW   0       Bits 4:0: profile for PROFILE_COMMAND
 0x0019  PROFILE_RATE      RW   0       Bits 15:0
 0x001A  PROFILE_BURST     RW   0       Bits 23:0
@@ -432,6 +433,18 @@ Address Name              Type Reset   Content
 
 A bucket command with any value other than 0 or 1, and a profile command
 likewise, does nothing.
+
+A bucket write sets the tokens, the last update time and the profile from
+BUCKET_LOW and BUCKET_HIGH. The tarpit flag and slot stay the lane's: a
+write can clear the flag but never set it, and it never changes the slot
+field, so bits 63:56 of BUCKET_HIGH are ignored and the new flag is bit 55
+AND the flag that the lane holds for the bucket. A write that clears a set
+flag ends the bucket's tarpit connection. The tarpit unit then invalidates
+the slot's entry if the entry is still valid and still records that bucket,
+and releases the slot as for RST, so FREE_SLOTS rises by one once the
+release has passed the lane. A host that moves a tarpitted flow to another
+profile therefore writes the flag as 0, and a host that writes back an old
+copy of an entry can't give the bucket a slot that it no longer holds.
 
 ACK node (hop 5)
 ~~~~~~~~~~~~~~~~
@@ -496,9 +509,10 @@ cycles, or up to six cycles apart            last update, profile, flag and slot
                                              forwarded. Operations act in lane order.
 A packet, a sweep and a ring operation on    They take the lane in separate cycles, in the
 one bucket                                   order of the arbitration below, and each sees
-                                             the ones before it. A ring write replaces the
-                                             whole entry and does not refill it; the next
-                                             operation refills from the written time.
+                                             the ones before it. A ring write sets the
+                                             tokens, time and profile and does not refill;
+                                             the next operation refills from the written
+                                             time.
 A ring write of a bucket's profile while     A packet issued after the ring write uses the
 packets of that bucket are in flight         new profile for its refill and writes it back.
                                              Packets issued before it act with the old one.
@@ -515,6 +529,24 @@ A slot's release and a packet of the old     The slot returns to the free map on
 flow in flight                               lane has cleared the bucket's flag and every
                                              older packet has passed the tarpit unit. Older
                                              packets find the entry invalid and send no ACK.
+A ring write that clears a bucket's flag,    The flag is clear for every operation after the
+and packets, sweeps and releases of that     write. Packets ahead of it update the entry as
+bucket around it                             usual. The unit ends the entry before it takes
+                                             any later packet, and only if the entry is
+                                             valid and records that bucket, so the slot is
+                                             released exactly once whether RST, the retry
+                                             limit, the ageing walk or the write ends it
+                                             first, and a slot that another bucket has
+                                             taken since is left alone.
+A ring write that sets a flag, or names a    The flag stays clear and the slot field keeps
+slot                                         the lane's value. Only the lane sets a flag,
+                                             with a slot from the free map, so no two
+                                             buckets ever hold one slot.
+A ring write that clears a flag, and         Packets that need the unit while the end of the
+tarpitted packets of the same bank           entry waits for it get reason 1, as with the
+                                             unit busy. The end waits only for the unit to
+                                             finish its update and for room in the release
+                                             queue.
 A header write and a lane read on one        The header write goes first; the lane reads in a
 header macro in one cycle                    later cycle. A lane never reads a slot whose
                                              header is not complete.

@@ -237,6 +237,18 @@ unit takes no update while the queue is full. The slot returns to the free
 map when the release reaches B10, after every packet issued before it has
 left the unit.
 
+A ring bucket write keeps the lane's flag and slot, forwarded like a
+packet's, and can only clear the flag. When it clears a set flag, B8 hands
+the bucket and slot to the unit as an end request, which waits in one
+register and takes the unit ahead of packets and the ageing walk. It reads
+the entry like a walk step and invalidates it and queues a release only if
+the entry is valid and records that bucket. An entry that RST, the retry
+limit or the walk has already ended, or that another bucket has taken since,
+is left alone, so every slot goes back to the free map exactly once for
+each time it was taken. The host writes at most one bucket a bank every few
+hundred cycles, since each write is a ring access, so one register is
+enough.
+
 Ageing: when AGE_TICK is not 0, a tick comes every AGE_TICK x 1,024 cycles.
 On each tick the unit walks the slots in order and, for each one in use,
 reads the entry, adds one to its age and releases it when the age reaches
