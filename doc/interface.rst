@@ -531,9 +531,10 @@ flow in flight                               lane has cleared the bucket's flag 
                                              packets find the entry invalid and send no ACK.
 A ring write that clears a bucket's flag,    The flag is clear for every operation after the
 and packets, sweeps and releases of that     write. Packets ahead of it update the entry as
-bucket around it                             usual. The unit ends the entry before it takes
-                                             any later packet, and only if the entry is
-                                             valid and records that bucket, so the slot is
+bucket around it                             usual. The unit ends the entry as soon as it
+                                             is free, ahead of packets and the ageing walk,
+                                             and only if the entry is still valid and
+                                             records that bucket, so the slot is
                                              released exactly once whether RST, the retry
                                              limit, the ageing walk or the write ends it
                                              first, and a slot that another bucket has
@@ -546,7 +547,8 @@ A ring write that clears a flag, and         Packets that need the unit while th
 tarpitted packets of the same bank           entry waits for it get reason 1, as with the
                                              unit busy. The end waits only for the unit to
                                              finish its update and for room in the release
-                                             queue.
+                                             queue. A further ring bucket command of that
+                                             bank waits until the end has taken the unit.
 A header write and a lane read on one        The header write goes first; the lane reads in a
 header macro in one cycle                    later cycle. A lane never reads a slot whose
                                              header is not complete.

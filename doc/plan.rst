@@ -245,9 +245,9 @@ the entry like a walk step and invalidates it and queues a release only if
 the entry is valid and records that bucket. An entry that RST, the retry
 limit or the walk has already ended, or that another bucket has taken since,
 is left alone, so every slot goes back to the free map exactly once for
-each time it was taken. The host writes at most one bucket a bank every few
-hundred cycles, since each write is a ring access, so one register is
-enough.
+each time it was taken. The end can wait behind a full release queue, so
+the arbiter holds the next ring bucket command of the bank until the
+register is empty.
 
 Ageing: when AGE_TICK is not 0, a tick comes every AGE_TICK x 1,024 cycles.
 On each tick the unit walks the slots in order and, for each one in use,
