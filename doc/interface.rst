@@ -22,10 +22,12 @@ scan_in    in    One bit for each scan chain.
 scan_out   out   One bit for each scan chain.
 ========== ===== ============================================================
 
-Every reset acts synchronously inside the logic. Both clocks must run while
-either reset is asserted, and a reset must be held for at least four cycles
-of the slower clock (32 ns), since each ring node takes the core reset into
-clk_ring as well.
+Every reset acts synchronously inside the logic. A reset acts from the third
+edge of its clock after the pin falls, once the level's two synchroniser
+flops have taken it. Until then the ports work as before. Both clocks must
+run while either reset is asserted, and a reset must be held for at least
+four cycles of the slower clock (32 ns), since each ring node takes the core
+reset into clk_ring as well.
 
 The top does not synchronise the resets for its partitions. It passes
 rst_core_n and rst_ring_n unsynchronised to the reset pins of every bank and
@@ -304,7 +306,11 @@ job_data   Width Field
 The top starts with 64 header slot credits after a core reset, spends one
 for each job and gets one back for each cycle in which free_valid is 1.
 A spend and a return in the same cycle leave the count unchanged. The top
-never raises job_valid in the first 128 cycles after its core reset ends.
+never raises job_valid in the first 128 cycles after its core reset ends. A
+slot is freed when its frame's last beat leaves the ACK partition, and
+free_valid rises at the edge after that transfer, one freed slot a cycle.
+The top's egress register holds one more frame, so with ack_ready low the
+top can have 65 ACK requests whose frames have not left the block.
 
 Ring
 ----
@@ -360,14 +366,16 @@ never disturbs an access.
 The crossing into clk_core is a four-phase request and acknowledge handshake
 with held data. Both ends are cleared by either reset: each node synchronises
 the core reset into clk_ring and the ring reset into clk_core. The crossing
-stays closed, and frames get busy, while either side is in reset and until
-the core side has finished its initialisation sweep. A frame caught in a node
-by a ring reset is lost, since the ring itself is cleared. An access caught
-by a core reset reports failed.
+stays closed while either side is in reset and until the core side has
+finished its initialisation sweep. Writes and reads then get busy, a result
+frame reports failed and a no-operation frame is accepted. A frame caught in
+a node by a ring reset is lost, since the ring itself is cleared. An access
+caught by a core reset reports failed. A write that a ring reset reports
+failed may or may not have taken effect.
 
-While rst_ring_n is low, and for the two clk_ring cycles that its
-synchroniser takes after it rises, ring_out_valid is 0 and incoming bytes are
-dropped. After its ring reset each node also drops bytes until it has seen
+From the third clk_ring edge after rst_ring_n falls until two clk_ring
+cycles after it rises, ring_out_valid is 0 and incoming bytes are dropped.
+After its ring reset each node also drops bytes until it has seen
 ring_in_valid at 0, so a frame that starts in the first cycles after the
 reset ends is dropped whole rather than read from its middle. Nodes count
 bytes from the first valid byte after a byte with valid 0, in frames of 8.
@@ -432,7 +440,8 @@ Address Name              Type Reset   Content
 ======= ================= ==== ======= =============================================
 
 A bucket command with any value other than 0 or 1, and a profile command
-likewise, does nothing.
+likewise, does nothing. A read of BUCKET_COMMAND or PROFILE_COMMAND returns
+0.
 
 A bucket write sets the tokens, the last update time and the profile from
 BUCKET_LOW and BUCKET_HIGH. The tarpit flag and slot stay the lane's: a
@@ -454,7 +463,11 @@ Address Name              Type Reset   Content
 ======= ================= ==== ======= =============================================
 0x0000  LANES             RO           Bits 2:0: the number of ACK lanes
 0x0001  JOB_TIMEOUT       RW   64      Bits 15:0: job timeout in units of 64 cycles
-0x0002  ACK_COUNT         RO   0       ACK frames sent
+                                       (the Crockett-FRL plan, section Top, says
+                                       what it must cover)
+0x0002  ACK_COUNT         RO   0       ACK frames that have left the ACK
+                                       partition. At the top this can be one
+                                       frame more than have left the block.
 0x0003  MISMATCH_COUNT    RO   0       Headers dropped because no job matched
 0x0004  TIMEOUT_COUNT     RO   0       Jobs dropped by the timeout
 0x0005  PASSED_COUNT      RO   0       Jobs dropped because a younger job matched

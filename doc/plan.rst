@@ -63,7 +63,9 @@ not return (flow index, length, arrival time, sequence and acknowledgment
 numbers) and then the bank's response. The dispatcher sends a descriptor only
 when a queue entry is free, which is the credit that keeps a bank's responses
 from ever being refused. When verdict_ready is low the queue fills, the
-dispatcher holds, the input register fills and desc_ready falls. Sixteen
+dispatcher holds, the input register fills and desc_ready falls. The block
+then holds 20 descriptors: two in the input register, 16 in the verdict
+queue and two in the verdict output register. Sixteen
 entries cover the 13-cycle loop from dispatch to the queue's release, so a
 steady verdict_ready keeps one descriptor a cycle flowing.
 
@@ -78,6 +80,13 @@ otherwise the verdict goes out with reason 3 and ACK_DENIED_COUNT counts it.
 The job carries the packet's own sequence and acknowledgment numbers (from
 the queue entry) for matching the header, and the tarpit entry's numbers and
 window (from the response) for the frame.
+
+The verdict output register holds two verdicts. The merge decides on a job
+(CONTROL bit 0 and a credit) as a verdict enters it, so under a
+verdict_ready stall the job can reach the ACK partition before its verdict
+leaves, and its timeout runs from then. JOB_TIMEOUT x 64 cycles must
+therefore cover the queue manager's longest verdict_ready stall and the
+packet buffer's header latency, or those ACKs are lost.
 
 Bank
 ----
@@ -95,7 +104,8 @@ Stage Work
 B1    Request register. Arbitration: the packet in B1 if any, else a
       release, a ring command or a sweep, in that order.
 B2    Issue register: bucket address to the token macro. The operation
-      takes its time from the bank's 26-bit cycle counter. It is compared
+      takes its time from the bank's 26-bit cycle counter, which the core
+      reset clears and which steps every clk_core cycle. It is compared
       with the six operations ahead of it, and the distance to the
       youngest older one on the same bucket is recorded.
 B3    Token macro data. The entry's profile number and last update time
@@ -146,8 +156,10 @@ byte a cycle. For an operation at time now on an entry last updated at last:
 - need = length x 1024
 
 Because the refill is exact and capped, refilling in two steps gives the same
-tokens as in one. Sweeps therefore never change the outcome of a packet; they
-only keep elapsed below 2^26.
+tokens as in one. Sweeps therefore never change the outcome of a packet,
+unless a ring write has set the last update time ahead of the present.
+Elapsed then wraps to near 2^26, so a sweep before that time refills the
+bucket to its burst. Otherwise sweeps only keep elapsed below 2^26.
 
 The verdict, in order of precedence:
 
@@ -160,10 +172,12 @@ The verdict, in order of precedence:
    taken if the free map offers one and the tarpit unit can take the first
    update when the packet reaches it (reason 0 or 3 after the update);
    otherwise reason 1 (unit busy) or 2 (no slot), and the flag stays clear.
+   With the unit busy and no free slot, the reason is 1.
 
 Every operation writes back its last update time as now. A sweep is a packet
-of length zero that sends no response. A ring write replaces the whole entry,
-with no refill. A ring read returns the entry as the lane sees it, after
+of length zero that sends no response. A ring write sets the tokens, last
+update time and profile, with no refill, and keeps the tarpit flag and slot
+(see Tarpit unit). A ring read returns the entry as the lane sees it, after
 forwarding and before any refill, and writes nothing.
 
 The loop prepares, in B6, the values that do not depend on the forwarded
@@ -221,6 +235,7 @@ tarpit state, gets no ACK and is counted (reason 1). An update:
 - an invalid entry (the slot is being released): nothing, no ACK, reason 3.
 - RST: the entry is invalidated and the slot released. No ACK, reason 3.
 - SYN: a fresh entry in the same slot, as for a new slot. An ACK is sent.
+  A packet with both RST and SYN acts as RST.
 - sequence = expected (a retransmission): retry + 1. If that passes
   RETRY_LIMIT, the entry is invalidated and the slot released, with no ACK.
   Otherwise the window becomes 0 and an ACK is sent.
@@ -232,7 +247,7 @@ peer sent and offers our same sequence number, and a real resend of the
 first segment is what counts as a retransmission.
 
 A release is an operation in the lane that clears the bucket's flag if the
-bucket still holds that slot. It waits in a four-entry release queue, and the
+bucket still holds that slot, and leaves the slot field as it was. It waits in a four-entry release queue, and the
 unit takes no update while the queue is full. The slot returns to the free
 map when the release reaches B10, after every packet issued before it has
 left the unit.
@@ -278,16 +293,21 @@ costs the ACK of its own job and no others.
 
 Timeout: the oldest waiting job is dropped, and its slot freed, once it has
 waited more than JOB_TIMEOUT x 64 cycles; it is dropped no later than 66
-cycles after that (TIMEOUT_COUNT).
+cycles after that (TIMEOUT_COUNT). A job that times out behind older waiting
+jobs is dropped no later than 66 cycles after it becomes the oldest.
 
 Lanes: each of the ACK_LANES lanes takes the oldest ready job when it is
 free, reads both beats of its slot in one cycle, and builds the frame in
 eight cycles. Lanes take jobs in order and all take eight cycles, so frames
 are finished in job order. The egress sends each frame as two beats, frames
 in job order, and holds them under ack_ready. A lane is free for its next job
-once its frame has been passed to the egress, so with ack_ready high each
-lane builds one ACK every eight cycles. A slot is freed when its frame's last
-beat has been sent.
+once its frame has been passed to the egress. The header port takes one
+header every three cycles, since the second beat waits a cycle for its
+compare. With ack_ready high each lane therefore builds one ACK every eight
+cycles at one or two lanes, and three or four lanes build one ACK every
+three cycles in all. A slot is freed when its frame's last
+beat leaves the ACK partition, and free_valid rises at the edge after that
+transfer.
 
 free_valid carries one freed slot a cycle. Slots freed in the same cycle
 are counted and sent in the following cycles.
@@ -304,8 +324,9 @@ ring side captures the frame that it takes, answers accepted or busy in
 byte 1 as the frame passes, and launches the access into clk_core through a
 four-phase request and acknowledge handshake with held address and data. The
 core side performs the access on its register block and returns the read
-data with the acknowledge. Bucket and profile commands finish only when the
-lane has done them, so the acknowledge waits for them.
+data with the acknowledge. Bucket commands and profile reads finish only
+when the lane has done them, so the acknowledge waits for them. A profile
+write goes to the profile memory's write port and takes no lane cycle.
 
 Resets
 ------

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 55d7915..eb7db33 100644
+index 109a857..78a025b 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -200,6 +200,11 @@ Bytes       Value
+@@ -202,6 +202,11 @@ Bytes       Value
  54 to 63    0
  =========== ================================================================
  
@@ -15,11 +15,11 @@ index 55d7915..eb7db33 100644
  for the words that change: bytes 14 to 15, 16 to 17, 20 to 21 and 22 to 23.
  The TCP checksum covers the pseudo-header (source address, destination
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 951a3d7..330de74 100644
+index f708296..5270ecf 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -211,7 +211,8 @@ tarpit state, gets no ACK and is counted (reason 1). An update:
- - SYN: a fresh entry in the same slot, as for a new slot. An ACK is sent.
+@@ -238,7 +238,8 @@ tarpit state, gets no ACK and is counted (reason 1). An update:
+   A packet with both RST and SYN acts as RST.
  - sequence = expected (a retransmission): retry + 1. If that passes
    RETRY_LIMIT, the entry is invalidated and the slot released, with no ACK.
 -  Otherwise the window becomes 0 and an ACK is sent.
@@ -28,7 +28,7 @@ index 951a3d7..330de74 100644
  - any other sequence: an ACK with the current window.
  
  Every update clears the age. Tarpitted data is never accepted, so expected
-@@ -233,6 +234,36 @@ update, in a cycle when no packet needs it; one that has waited 64 cycles
+@@ -272,6 +273,36 @@ update, in a cycle when no packet needs it; one that has waited 64 cycles
  takes the unit, and a packet arriving then is counted as busy. A tick during
  a walk starts one more walk after it.
  
