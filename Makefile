@@ -206,6 +206,21 @@ signoff-frl_bank signoff-frl_ack: signoff-%: final-% abstract-%
 signoff-frl_top: final-frl_top signoff-frl_bank signoff-frl_ack
 	$(call signoff_run,frl_top)
 
+# Bump feed points
+# The top's ir check takes its supplies at the bumps, as the points on the
+# M9 straps that signoff/frl_top_bumps.toml lists. make bumps writes that
+# file from the top's floorplan, and bumps-check fails when the committed
+# file is not what the floorplan gives.
+BUMPS := signoff/frl_top_bumps.toml
+.PHONY: bumps bumps-check
+bumps: floorplan-frl_top
+	ODB=build/frl_top/1_5_pdn.odb OUTPUT=$(BUMPS) $(OPENROAD) flow/bumps.tcl
+
+bumps-check: floorplan-frl_top
+	mkdir -p build/checks
+	ODB=build/frl_top/1_5_pdn.odb OUTPUT=build/checks/frl_top_bumps.toml $(OPENROAD) flow/bumps.tcl
+	diff -q $(BUMPS) build/checks/frl_top_bumps.toml || { echo "$(BUMPS) is not what the top's floorplan gives: run make bumps"; exit 1; }
+
 # The project's own checks: each runs on the design, and each is seen to fail
 # on its bad case, whose misses must match the case's expected lines.
 .PHONY: scan-flush scan-flush-broken reset-x latency flat-timing flat-timing-case check-targets check-targets-case

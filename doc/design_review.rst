@@ -37,8 +37,9 @@ R6   Slots were freed only past the retry       medium   An age per slot, cleare
      for ever.                                           slot is freed on age-out, retry limit or RST,
                                                          and a SYN starts a fresh entry.
 R7   26 macros at 4 mW fed at one point a bump  high     Each rail's bumps on their own 50 um pitch,    signoff ir at each level and the IR
-     on a shared grid dropped about 2.3% at the          fed as points under the 16 um pad; the split   split script
-     top alone against a 2% share.                       is 0.5% in a partition and 2.5% at the top.
+     on a shared grid dropped about 2.3% at the          fed as the points on its M9 straps under the   split script
+     top alone against a 2% share.                       16 um pad. The split is 1.0% in a partition
+                                                         and 2.0% at the top.
 R8   A core reset after the core side           medium   Both ends of every crossing are cleared by     reset_core, reset_ring
      acknowledged a read returned zero data as           either reset, the crossing stays closed until
      good; a ring reset alone left a toggle              both sides are out of reset, and an access

@@ -451,8 +451,18 @@ Power and IR
 Partitions put their grid on M1 and M2 rails under M5 and M6 straps at
 4.32 um pitch, so every macro has straps of both supplies over it, and their
 supply pins are the M6 straps. The top carries power on M8 and M9 straps of
-1.6 um at 6.4 um pitch and drops via stacks through M7 onto the partitions'
-M6 pins. M7 carries signals only.
+2 um, the widest that the deck allows, at 6.4 um pitch, and drops via stacks
+through M7 onto the partitions' M6 pins. M7 carries signals only.
+
+The top is fed at bumps on its M9 straps. Each rail has its own square array
+of bumps at a 50 um pitch. The two arrays share their columns and
+interleave by rows, with VSS 25 um north of VDD, so the 382.86 x 202.5 um
+die holds 32 bumps of each rail in eight columns and four rows, centred on
+the die. A bump's pad is 16 um square and feeds the two or three straps of
+its rail under it. The top's ir check takes exactly these points as its
+sources, four micrometres apart along each strap under each pad, so the drop
+along M9 and the spread through M8 from every bump count in the top's
+figure. The chip must place its bumps on this map.
 
 A cell inside a partition sees the top's drop and its own partition's added
 together, so the 3% static drop of each rail is split between the levels:
@@ -466,12 +476,23 @@ partition 1.0%  M6 supply pins through M5 to the memories, and on through
                 the M2 and M1 rails to the cells
 ========= ===== ==========================================================
 
-The worst load for the top is a bank's token macro column: four macros at
-the specification's estimate of 4 mW, 16 mW in 8.4 x 134 um. Its share of
-one bump is 9.5 mA a rail, which gives an estimate of 3.8 mV (0.6%) on M8 by
-hand and leaves 1.4% of the top's share for M9 and the via stacks, which the
-hand estimate does not count. Inside a partition most of the drop is at the
-memories, whose M4 supply pins draw their current only through vias from
-the M5 straps above them, and the partition gets the rest of the 3%. The
-analysis itself runs with the routed layout. Every IR figure rests on the
-macros' estimated power and is an estimate.
+The strap width and the row interleave come from a model of the two strap
+layers of one rail, fed at the bumps' points, with the block's 278 mW drawn
+evenly (scripts/grid_estimate.py). It gives the worst drop on M8 and M9 alone:
+
+============== ============================= ======= =======
+Straps         Bumps                         VDD     VSS
+============== ============================= ======= =======
+1.6 um, 6.4 um VSS offset in both directions 1.17%   1.70%
+1.6 um, 6.4 um interleaved by rows           1.17%   1.24%
+2 um, 6.4 um   interleaved by rows           0.93%   0.98%
+============== ============================= ======= =======
+
+With the arrays offset in both directions, VSS has only seven columns and
+the west and east edges lie 39 um from its nearest bump. The via stacks and
+the top's own rails add to these figures (0.98% of VDD in a whole run that
+held every M9 strap at the supply), so 1.6 um straps would leave little of
+the top's 2.0% share. Inside a partition most of the drop is at the memories,
+whose M4 supply pins draw their current only through vias from the M5
+straps above them. Every IR figure rests on the macros' estimated power and
+is an estimate.
