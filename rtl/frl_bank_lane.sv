@@ -31,8 +31,10 @@ module frl_bank_lane (
   input  logic             init_active,
   input  logic [6:0]       init_row,
 
-  // Ring commands
+  // Ring commands. A bucket write ignores the slot field, bits 63:56.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]      command_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [4:0]       command_profile,
   output logic             bucket_done,
   output logic             bucket_read_done,
@@ -357,8 +359,9 @@ module frl_bank_lane (
   end
 
   // B6: entry as it stands without the operation directly ahead. A ring
-  // write brings its own entry here and forwards nothing, so that B7 treats
-  // it like a ring read.
+  // write brings its own tokens here and forwards none, so that B7 treats
+  // them like a ring read's. Its flag and slot are forwarded like any other
+  // operation's, and B7 can only clear the flag.
   logic [32:0] result_b7;
   logic [32:0] result_b8;
   logic [12:9][32:0] result_history;
@@ -371,22 +374,22 @@ module frl_bank_lane (
   assign forward_none_b6 = ~|stage_forward[6];
 
   always_comb begin
+    other_next = stage_stored[6] & {33{forward_none_b6}};
+    other_next = other_next | (result_b8 & {33{stage_forward[6][2]}});
+    for (int distance = 3; distance <= 6; distance++) begin
+      other_next = other_next | (result_history[6 + distance] & {33{stage_forward[6][distance]}});
+    end
     if (written_b6) begin
-      other_next = {command_entry[63:55], command_entry[23:0]};
-    end else begin
-      other_next = stage_stored[6] & {33{forward_none_b6}};
-      other_next = other_next | (result_b8 & {33{stage_forward[6][2]}});
-      for (int distance = 3; distance <= 6; distance++) begin
-        other_next = other_next | (result_history[6 + distance] & {33{stage_forward[6][distance]}});
-      end
+      other_next[23:0] = command_entry[23:0];
     end
   end
 
   // The operation directly ahead finishes its B7 at the same edge, so its
-  // result is selected into the entry register there. The select is known a
-  // cycle early, which keeps its fanout out of the loop.
+  // result is selected into the entry register there. The selects are known
+  // a cycle early, which keeps their fanout out of the loop.
   always_ff @(posedge clock) begin
-    entry_b7 <= (stage_forward[6][1] && !written_b6) ? result_b7 : other_next;
+    entry_b7[23:0] <= (stage_forward[6][1] && !written_b6) ? result_b7[23:0] : other_next[23:0];
+    entry_b7[32:24] <= stage_forward[6][1] ? result_b7[32:24] : other_next[32:24];
   end
 
   // B7: the loop
@@ -485,12 +488,16 @@ module frl_bank_lane (
                      | (refilled_remainder & {24{select_remainder}})
                      | (tokens & {24{select_found}});
 
+  // A ring write can clear the flag but never set it, and keeps the slot.
   always_comb begin
     flag_next = flag;
     slot_next = slot;
     case (stage_kind[7])
       KIND_RELEASE: begin
         flag_next = flag & (slot != stage_release_slot[7]);
+      end
+      KIND_BUCKET_WRITE: begin
+        flag_next = flag & command_entry[55];
       end
       KIND_PACKET: begin
         if (new_slot) begin
