@@ -143,6 +143,7 @@ module frl_bank (
   logic [8:0] release_bucket;
   logic [7:0] release_slot;
   logic       release_pop;
+  logic       unit_end_waiting;
 
   frl_bank_arbiter u_arbiter (
     .clock           (clk_core),
@@ -161,6 +162,7 @@ module frl_bank (
     .command_kind    (command_kind),
     .command_bucket  (command_bucket),
     .command_issued  (command_issued),
+    .end_waiting     (unit_end_waiting),
     .init_active     (init_active),
     .init_row        (init_row)
   );
@@ -195,6 +197,7 @@ module frl_bank (
   logic [31:0]      unit_acknowledgment;
   logic             unit_syn;
   logic             unit_rst;
+  logic             unit_end;
   logic             unit_update_ack;
   logic [79:0]      unit_job;
 
@@ -246,6 +249,7 @@ module frl_bank (
     .unit_acknowledgment  (unit_acknowledgment),
     .unit_syn             (unit_syn),
     .unit_rst             (unit_rst),
+    .unit_end             (unit_end),
     .unit_update_ack      (unit_update_ack),
     .unit_job             (unit_job)
   );
@@ -295,6 +299,8 @@ module frl_bank (
     .acknowledgment_number (unit_acknowledgment),
     .syn                   (unit_syn),
     .rst                   (unit_rst),
+    .end_request           (unit_end),
+    .end_waiting           (unit_end_waiting),
     .update_ack            (unit_update_ack),
     .job                   (unit_job),
     .free_map              (free_map),

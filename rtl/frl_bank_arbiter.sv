@@ -3,8 +3,10 @@
 // A packet in B1 always takes the lane. Cycles without one go to a slot
 // release, a ring command or the sweeper, in that order. Each of these counts
 // the cycles it has waited, and when one reaches its limit we lower req_ready
-// for a single cycle, which leaves B1 empty for it. After a core reset the
-// arbiter first runs the 128-cycle memory initialisation with req_ready low.
+// for a single cycle, which leaves B1 empty for it. A ring bucket command is
+// held while the tarpit unit's end request register is full, since a write
+// may make another end request. After a core reset the arbiter first runs
+// the 128-cycle memory initialisation with req_ready low.
 
 module frl_bank_arbiter (
   input  logic       clock,
@@ -30,6 +32,9 @@ module frl_bank_arbiter (
   input  logic [8:0] command_bucket,
   output logic       command_issued,
 
+  // Tarpit unit's end request register is full
+  input  logic       end_waiting,
+
   // Memory initialisation
   output logic       init_active,
   output logic [6:0] init_row
@@ -37,6 +42,7 @@ module frl_bank_arbiter (
 
   localparam logic [2:0] KIND_SWEEP = 3'd1;
   localparam logic [2:0] KIND_RELEASE = 3'd2;
+  localparam logic [2:0] KIND_PROFILE_READ = 3'd5;
 
   // We lower req_ready two cycles before an operation reaches its limit,
   // since the bubble reaches B1 one cycle after req_ready falls. An
@@ -57,6 +63,11 @@ module frl_bank_arbiter (
     end
   end
 
+  // A held command neither takes the lane nor counts as waiting.
+  logic command_open;
+
+  assign command_open = command_valid & ~(end_waiting & (command_kind != KIND_PROFILE_READ));
+
   // Grants
   logic lane_free;
   logic grant_release;
@@ -66,8 +77,8 @@ module frl_bank_arbiter (
 
   assign lane_free = ~packet_waiting & ~init_active;
   assign grant_release = lane_free & release_valid;
-  assign grant_command = lane_free & ~release_valid & command_valid;
-  assign grant_sweep = lane_free & ~release_valid & ~command_valid;
+  assign grant_command = lane_free & ~release_valid & command_open;
+  assign grant_sweep = lane_free & ~release_valid & ~command_open;
 
   assign internal_valid = lane_free;
   assign internal_slot = release_slot;
@@ -78,7 +89,7 @@ module frl_bank_arbiter (
     if (release_valid) begin
       internal_kind = KIND_RELEASE;
       internal_bucket = release_bucket;
-    end else if (command_valid) begin
+    end else if (command_open) begin
       internal_kind = command_kind;
       internal_bucket = command_bucket;
     end else begin
@@ -112,7 +123,7 @@ module frl_bank_arbiter (
       end else if (!(&release_wait)) begin
         release_wait <= release_wait + 5'd1;
       end
-      if (!command_valid || grant_command) begin
+      if (!command_open || grant_command) begin
         command_wait <= '0;
       end else if (!(&command_wait)) begin
         command_wait <= command_wait + 7'd1;
@@ -129,7 +140,7 @@ module frl_bank_arbiter (
   logic force_cycle;
 
   assign force_cycle = (release_valid & ~grant_release & (release_wait >= RELEASE_FORCE))
-                     | (command_valid & ~grant_command & (command_wait >= COMMAND_FORCE))
+                     | (command_open & ~grant_command & (command_wait >= COMMAND_FORCE))
                      | (~init_active & ~grant_sweep & (sweep_wait >= SWEEP_FORCE));
 
   always_ff @(posedge clock) begin

@@ -77,6 +77,7 @@ module frl_bank_lane (
   output logic [31:0]      unit_acknowledgment,
   output logic             unit_syn,
   output logic             unit_rst,
+  output logic             unit_end,
   input  logic             unit_update_ack,
   input  logic [79:0]      unit_job
 );
@@ -512,11 +513,17 @@ module frl_bank_lane (
 
   assign result_b7 = {slot_next, flag_next, tokens_next};
 
+  // A ring write that clears a set flag ends the bucket's tarpit connection
+  logic ends_b7;
+
+  assign ends_b7 = (stage_kind[7] == KIND_BUCKET_WRITE) & flag & ~command_entry[55];
+
   // B8: write back
   logic [1:0] verdict_b8;
   logic [1:0] reason_b8;
   logic       take_b8;
   logic       new_slot_b8;
+  logic       ends_b8;
 
   always_ff @(posedge clock) begin
     result_b8 <= result_b7;
@@ -524,6 +531,7 @@ module frl_bank_lane (
     reason_b8 <= reason;
     take_b8 <= is_packet_b7 & take;
     new_slot_b8 <= is_packet_b7 & new_slot;
+    ends_b8 <= ends_b7;
   end
 
   logic [63:0] entry_b8;
@@ -544,6 +552,7 @@ module frl_bank_lane (
   assign bucket_read_entry = entry_b8;
 
   // B8: a new slot leaves the free map, and the tarpit unit takes the packet
+  // or the end of a connection, whose slot the write has kept
   assign slot_take = stage_valid[8] & new_slot_b8;
   assign slot_take_number = result_b8[32:25];
 
@@ -555,6 +564,7 @@ module frl_bank_lane (
   assign unit_acknowledgment = stage_packet[8][63:32];
   assign unit_syn = stage_packet[8][64];
   assign unit_rst = stage_packet[8][65];
+  assign unit_end = stage_valid[8] & ends_b8;
 
   // Result history for forwarding at distances 3 to 6
   always_ff @(posedge clock) begin

@@ -3,9 +3,11 @@
 // The unit keeps one tarpit entry for each slot in a single-port memory and
 // updates one at a time: read in the first cycle, compute in the second,
 // write in the third. Updates come from packets at B8, which the lane only
-// sends when can_take was 1 a cycle earlier, and from the ageing walk, which
-// uses the cycles that no packet needs. A slot that ends is invalidated here
-// and handed to the lane through the release queue.
+// sends when can_take was 1 a cycle earlier, from the ageing walk, which
+// uses the cycles that no packet needs, and from end requests, which a ring
+// bucket write that clears a set flag hands over at B8 and which go ahead of
+// both. A slot that ends is invalidated here and handed to the lane through
+// the release queue.
 
 module frl_tarpit_unit (
   input  logic         clock,
@@ -32,6 +34,10 @@ module frl_tarpit_unit (
   input  logic [31:0]  acknowledgment_number,
   input  logic         syn,
   input  logic         rst,
+
+  // End request at B8, for the bucket and slot above
+  input  logic         end_request,
+  output logic         end_waiting,
 
   // Outcome at B9 and job at B10
   output logic         update_ack,
@@ -119,11 +125,40 @@ module frl_tarpit_unit (
   end
 
   // Occupancy: an update holds the unit for three cycles
-  logic walk_read;
-  logic compute_valid;
-  logic unit_free_next;
+  logic       walk_read;
+  logic       end_read;
+  logic [7:0] read_slot;
+  logic       compute_valid;
+  logic       unit_free_next;
 
-  assign unit_free_next = ~start & ~walk_read & ~compute_valid;
+  assign unit_free_next = ~start & ~walk_read & ~end_read & ~compute_valid;
+
+  // End request
+  // One register holds it until the unit is free and the release queue has
+  // room; then it is read like a walk step. The arbiter issues no ring bucket
+  // command while the register is full, so no request can find it full.
+  logic       end_start;
+  logic [8:0] end_bucket;
+  logic [7:0] end_slot;
+
+  assign end_start = end_waiting & unit_free_next & ~queue_full;
+
+  always_ff @(posedge clock) begin
+    if (core_reset) begin
+      end_waiting <= 1'b0;
+      end_read <= 1'b0;
+    end else begin
+      end_waiting <= end_request | (end_waiting & ~end_start);
+      end_read <= end_start;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (end_request) begin
+      end_bucket <= bucket;
+      end_slot <= slot;
+    end
+  end
 
   // Ageing tick
   // The count includes the prescaler tick in hand, which keeps an adder out
@@ -153,15 +188,14 @@ module frl_tarpit_unit (
   logic       walk_start;
   logic       walk_step;
   logic       walk_done;
-  logic [7:0] walk_slot;
 
   assign walk_forced = &walk_wait;
   assign walk_wants = walk_active & ~free_map[walk_pointer];
-  assign walk_start = walk_wants & unit_free_next & ~queue_full & (walk_forced | ~packet_wants);
+  assign walk_start = walk_wants & unit_free_next & ~queue_full & ~end_waiting & (walk_forced | ~packet_wants);
   assign walk_step = walk_active & (~walk_wants | walk_start);
   assign walk_done = walk_step & (&walk_pointer);
 
-  assign can_take = unit_free_next & ~queue_full & ~walk_forced;
+  assign can_take = unit_free_next & ~queue_full & ~walk_forced & ~end_waiting;
 
   always_ff @(posedge clock) begin
     if (core_reset) begin
@@ -189,12 +223,15 @@ module frl_tarpit_unit (
     end
   end
 
+  // The slot that a walk step or an end request reads, a cycle after its
+  // start
   always_ff @(posedge clock) begin
-    walk_slot <= walk_pointer;
+    read_slot <= end_start ? end_slot : walk_pointer;
   end
 
   // Compute stage registers
   logic        compute_walk;
+  logic        compute_end;
   logic        compute_new_slot;
   logic [7:0]  compute_slot;
   logic [8:0]  compute_bucket;
@@ -207,15 +244,16 @@ module frl_tarpit_unit (
     if (core_reset) begin
       compute_valid <= 1'b0;
     end else begin
-      compute_valid <= start | walk_read;
+      compute_valid <= start | walk_read | end_read;
     end
   end
 
   always_ff @(posedge clock) begin
     compute_walk <= walk_read;
+    compute_end <= end_read;
     compute_new_slot <= new_slot;
-    compute_slot <= walk_read ? walk_slot : slot;
-    compute_bucket <= bucket;
+    compute_slot <= (walk_read | end_read) ? read_slot : slot;
+    compute_bucket <= end_read ? end_bucket : bucket;
     compute_sequence <= sequence_number;
     compute_acknowledgment <= acknowledgment_number;
     compute_syn <= syn;
@@ -227,10 +265,12 @@ module frl_tarpit_unit (
   logic [31:0] stored_expected;
   logic [7:0]  stored_retry;
   logic [7:0]  stored_age;
+  logic [8:0]  stored_bucket;
 
   assign stored_valid = memory_read_data[VALID];
   assign stored_expected = memory_read_data[OWN-1:EXPECTED];
   assign stored_retry = memory_read_data[AGE-1:RETRY];
+  assign stored_bucket = memory_read_data[105:BUCKET];
   assign stored_age = memory_read_data[BUCKET-1:AGE];
 
   // Window after a retransmission
@@ -243,6 +283,7 @@ module frl_tarpit_unit (
   logic starts_fresh;
   logic packet_update;
   logic walk_update;
+  logic end_update;
   logic retransmission;
   logic retry_exceeded;
   logic age_expired;
@@ -260,15 +301,16 @@ module frl_tarpit_unit (
   assign age_expired = stored_age >= age_threshold;
   assign sequence_match = stored_expected == compute_sequence;
 
-  assign starts_fresh = ~compute_walk & (compute_new_slot | (stored_valid & compute_syn & ~compute_rst));
-  assign packet_update = ~compute_walk & ~starts_fresh & stored_valid;
+  assign starts_fresh = ~compute_walk & ~compute_end & (compute_new_slot | (stored_valid & compute_syn & ~compute_rst));
+  assign packet_update = ~compute_walk & ~compute_end & ~starts_fresh & stored_valid;
   assign walk_update = compute_walk & stored_valid;
+  assign end_update = compute_end & stored_valid & (stored_bucket == compute_bucket);
   assign retransmission = packet_update & ~compute_rst & sequence_match;
   assign retry_step = retransmission & ~retry_exceeded;
   assign age_step = walk_update & ~age_expired;
 
-  assign release_next = (walk_update & age_expired) | (packet_update & compute_rst) | (retransmission & retry_exceeded);
-  assign write_next = starts_fresh | packet_update | walk_update;
+  assign release_next = (walk_update & age_expired) | (packet_update & compute_rst) | (retransmission & retry_exceeded) | end_update;
+  assign write_next = starts_fresh | packet_update | walk_update | end_update;
   assign ack_next = starts_fresh | (packet_update & ~compute_rst & ~(sequence_match & retry_exceeded));
 
   // Next entry
@@ -325,7 +367,7 @@ module frl_tarpit_unit (
   assign job = {write_entry[RETRY-1:WINDOW], write_entry[WINDOW-1:OWN], write_entry[OWN-1:EXPECTED]};
 
   // Tarpit memory port
-  assign memory_enable = start | walk_read | write_valid;
+  assign memory_enable = start | walk_read | end_read | write_valid;
   assign memory_write = write_valid;
   assign memory_write_data = {
     write_entry[105:BUCKET],
@@ -337,8 +379,8 @@ module frl_tarpit_unit (
   always_comb begin
     if (write_valid) begin
       memory_address = write_slot;
-    end else if (walk_read) begin
-      memory_address = walk_slot;
+    end else if (walk_read || end_read) begin
+      memory_address = read_slot;
     end else begin
       memory_address = slot;
     end
