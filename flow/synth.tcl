@@ -44,7 +44,9 @@ set blackboxes {}
 if {$design eq "frl_top"} {
   set blackboxes {frl_bank frl_ack}
 }
-set slang_args {}
+# Immediate assertions in the RTL are checks for simulation, and netlists
+# carry no cells for them.
+set slang_args {--ignore-assertions}
 foreach module $blackboxes {
   lappend slang_args --blackboxed-module $module
 }

@@ -160,6 +160,14 @@ module frl_tarpit_unit (
     end
   end
 
+  // Checked from the first core reset on, since the state before it is
+  // unknown
+  always @(posedge clock) begin
+    if (!core_reset) begin
+      assert (!(end_request && end_waiting));
+    end
+  end
+
   // Ageing tick
   // The count includes the prescaler tick in hand, which keeps an adder out
   // of the compare.
