@@ -31,8 +31,10 @@ module frl_bank_lane (
   input  logic             init_active,
   input  logic [6:0]       init_row,
 
-  // Ring commands
+  // Ring commands. A bucket write ignores the slot field, bits 63:56.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]      command_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [4:0]       command_profile,
   output logic             bucket_done,
   output logic             bucket_read_done,
@@ -75,6 +77,7 @@ module frl_bank_lane (
   output logic [31:0]      unit_acknowledgment,
   output logic             unit_syn,
   output logic             unit_rst,
+  output logic             unit_end,
   input  logic             unit_update_ack,
   input  logic [79:0]      unit_job
 );
@@ -357,8 +360,9 @@ module frl_bank_lane (
   end
 
   // B6: entry as it stands without the operation directly ahead. A ring
-  // write brings its own entry here and forwards nothing, so that B7 treats
-  // it like a ring read.
+  // write brings its own tokens here and forwards none, so that B7 treats
+  // them like a ring read's. Its flag and slot are forwarded like any other
+  // operation's, and B7 can only clear the flag.
   logic [32:0] result_b7;
   logic [32:0] result_b8;
   logic [12:9][32:0] result_history;
@@ -371,22 +375,22 @@ module frl_bank_lane (
   assign forward_none_b6 = ~|stage_forward[6];
 
   always_comb begin
+    other_next = stage_stored[6] & {33{forward_none_b6}};
+    other_next = other_next | (result_b8 & {33{stage_forward[6][2]}});
+    for (int distance = 3; distance <= 6; distance++) begin
+      other_next = other_next | (result_history[6 + distance] & {33{stage_forward[6][distance]}});
+    end
     if (written_b6) begin
-      other_next = {command_entry[63:55], command_entry[23:0]};
-    end else begin
-      other_next = stage_stored[6] & {33{forward_none_b6}};
-      other_next = other_next | (result_b8 & {33{stage_forward[6][2]}});
-      for (int distance = 3; distance <= 6; distance++) begin
-        other_next = other_next | (result_history[6 + distance] & {33{stage_forward[6][distance]}});
-      end
+      other_next[23:0] = command_entry[23:0];
     end
   end
 
   // The operation directly ahead finishes its B7 at the same edge, so its
-  // result is selected into the entry register there. The select is known a
-  // cycle early, which keeps its fanout out of the loop.
+  // result is selected into the entry register there. The selects are known
+  // a cycle early, which keeps their fanout out of the loop.
   always_ff @(posedge clock) begin
-    entry_b7 <= (stage_forward[6][1] && !written_b6) ? result_b7 : other_next;
+    entry_b7[23:0] <= (stage_forward[6][1] && !written_b6) ? result_b7[23:0] : other_next[23:0];
+    entry_b7[32:24] <= stage_forward[6][1] ? result_b7[32:24] : other_next[32:24];
   end
 
   // B7: the loop
@@ -485,12 +489,16 @@ module frl_bank_lane (
                      | (refilled_remainder & {24{select_remainder}})
                      | (tokens & {24{select_found}});
 
+  // A ring write can clear the flag but never set it, and keeps the slot.
   always_comb begin
     flag_next = flag;
     slot_next = slot;
     case (stage_kind[7])
       KIND_RELEASE: begin
         flag_next = flag & (slot != stage_release_slot[7]);
+      end
+      KIND_BUCKET_WRITE: begin
+        flag_next = flag & command_entry[55];
       end
       KIND_PACKET: begin
         if (new_slot) begin
@@ -505,11 +513,17 @@ module frl_bank_lane (
 
   assign result_b7 = {slot_next, flag_next, tokens_next};
 
+  // A ring write that clears a set flag ends the bucket's tarpit connection
+  logic ends_b7;
+
+  assign ends_b7 = (stage_kind[7] == KIND_BUCKET_WRITE) & flag & ~command_entry[55];
+
   // B8: write back
   logic [1:0] verdict_b8;
   logic [1:0] reason_b8;
   logic       take_b8;
   logic       new_slot_b8;
+  logic       ends_b8;
 
   always_ff @(posedge clock) begin
     result_b8 <= result_b7;
@@ -517,6 +531,7 @@ module frl_bank_lane (
     reason_b8 <= reason;
     take_b8 <= is_packet_b7 & take;
     new_slot_b8 <= is_packet_b7 & new_slot;
+    ends_b8 <= ends_b7;
   end
 
   logic [63:0] entry_b8;
@@ -537,6 +552,7 @@ module frl_bank_lane (
   assign bucket_read_entry = entry_b8;
 
   // B8: a new slot leaves the free map, and the tarpit unit takes the packet
+  // or the end of a connection, whose slot the write has kept
   assign slot_take = stage_valid[8] & new_slot_b8;
   assign slot_take_number = result_b8[32:25];
 
@@ -548,6 +564,7 @@ module frl_bank_lane (
   assign unit_acknowledgment = stage_packet[8][63:32];
   assign unit_syn = stage_packet[8][64];
   assign unit_rst = stage_packet[8][65];
+  assign unit_end = stage_valid[8] & ends_b8;
 
   // Result history for forwarding at distances 3 to 6
   always_ff @(posedge clock) begin
