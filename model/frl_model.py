@@ -184,6 +184,7 @@ class Bank:
         self.unit_needs = {}
         self.last_take = -100
         self.releases = deque()
+        self.ending = None
         self.pending_release = {}
         self.release_window = {}
         self.responses = {}
@@ -230,10 +231,13 @@ class Bank:
 
     # Tarpit unit
 
+    def unit_idle(self, time):
+        return self.last_take + UNIT_BUSY <= time and self.queue_depth(time) < RELEASE_QUEUE
+
     def unit_free_at(self, time):
-        if self.last_take + UNIT_BUSY > time:
+        if not self.unit_idle(time):
             return False
-        if self.queue_depth(time) >= RELEASE_QUEUE:
+        if self.ending is not None and self.ending[0] <= time:
             return False
         if self.walk_active and time >= self.walk_wait_since + WALK_FORCE:
             return False
@@ -278,6 +282,16 @@ class Bank:
         self.walk_wait_since = time + UNIT_BUSY
         self.skip_idle_slots()
 
+    def end_entry(self, time):
+        """The end of a connection that a ring write asked for, read like a walk step."""
+        _, bucket, slot = self.ending
+        self.ending = None
+        self.last_take = time
+        entry = self.entries[slot]
+        if entry is not None and entry.valid and entry.bucket == bucket:
+            entry.valid = False
+            self.queue_release(time, slot, bucket)
+
     def queue_release(self, unit_time, slot, bucket):
         enqueue = unit_time + RELEASE_ENQUEUE
         self.releases.append([enqueue, slot, bucket])
@@ -285,7 +299,7 @@ class Bank:
 
     def advance_unit(self, until):
         while self.unit_time < until:
-            if not self.walk_active and self.next_tick is None:
+            if not self.walk_active and self.next_tick is None and self.ending is None:
                 upcoming = [time for time in self.unit_needs if time <= until]
                 if not upcoming:
                     self.unit_time = until
@@ -295,6 +309,8 @@ class Bank:
             self.unit_time = time
             self.take_tick(time)
             self.settle_returns(time)
+            if self.ending is not None and self.ending[0] <= time and self.unit_idle(time):
+                self.end_entry(time)
             need = self.unit_needs.pop(time, None)
             if need is not None:
                 self.unit_update(time, need)
@@ -371,6 +387,8 @@ class Bank:
                 target = (min(upcoming) if upcoming else until + 1) - 1
                 if self.unit_needs:
                     target = min(target, min(self.unit_needs) - UNIT_AFTER_LANE)
+                if self.ending is not None:
+                    target = min(target, self.ending[0] - UNIT_AFTER_LANE)
                 if target > self.lane_time:
                     self.advance_unit(target + UNIT_AFTER_LANE - 1)
                     self.lane_time = target
@@ -379,12 +397,14 @@ class Bank:
             self.advance_unit(time + UNIT_AFTER_LANE - 1)
             self.settle_returns(time)
             item = self.schedule.pop(time, None)
-            if item is not None:
+            if item is None:
+                self.lane_release(time)
+            elif item[0] == "write":
+                self.lane_write(time, *item[1:])
+            else:
                 if self.releases and time - self.releases[0][0] >= 12:
                     self.warnings.append((time, "a release may force a lane cycle"))
-                self.lane_packet(time, *item)
-            else:
-                self.lane_release(time)
+                self.lane_packet(time, *item[1:])
             self.lane_time = time
 
     def lane_release(self, time):
@@ -406,6 +426,28 @@ class Bank:
         else:
             del self.pending_release[bucket_index]
         self.release_window[bucket_index] = time + 4
+
+    def write_bucket(self, index, tokens, profile, flag, time=None):
+        """A ring bucket write, in the lane at the given time once traffic has started."""
+        if time is None:
+            self.lane_write(None, index, tokens, profile, flag)
+            return
+        if time <= self.lane_time or time in self.schedule:
+            raise ModelError(f"bank {self.index}: no free lane cycle at {time} for a bucket write")
+        self.advance_lane(time - 1)
+        self.schedule[time] = ("write", index, tokens, profile, flag)
+
+    def lane_write(self, time, index, tokens, profile, flag):
+        # The host sets tokens, time and profile. The flag can only be
+        # cleared, and the slot is the lane's, so a write never hands out a
+        # slot. Clearing a set flag ends the connection in the tarpit unit.
+        bucket = self.buckets[index]
+        kept = flag & bucket.flag
+        if bucket.flag and not kept:
+            if self.ending is not None:
+                raise ModelError(f"bank {self.index}: a bucket write while an end waits")
+            self.ending = (time + UNIT_AFTER_LANE, index, bucket.slot)
+        self.buckets[index] = Bucket(tokens, None, profile, kept, bucket.slot)
 
     # Sweeps are not modelled. The refill is exact and capped, so refilling in
     # two steps gives the tokens of one, and a sweep never reaches the tarpit
@@ -473,6 +515,8 @@ class Bank:
         """True when a packet of this bucket at lane_time cannot meet a release."""
         if self.pending_release.get(bucket_index):
             return False
+        if self.ending is not None and self.ending[1] == bucket_index:
+            return False
         if self.release_window.get(bucket_index, -100) + 3 >= lane_time:
             return False
         for kind, _, packet, slot in self.unit_needs.values():
@@ -488,7 +532,7 @@ class Bank:
             raise ModelError(f"bank {self.index}: lane time {lane_time} is not after "
                              f"{self.lane_time}")
         self.advance_lane(lane_time - 1)
-        self.schedule[lane_time] = (index, packet)
+        self.schedule[lane_time] = ("packet", index, packet)
 
     def finish(self, until):
         self.advance_lane(until)
@@ -628,7 +672,8 @@ class Block:
 
     # Ring accesses before and after traffic
 
-    def ring_write(self, hop, address, data):
+    def ring_write(self, hop, address, data, time=None):
+        """A register write; once traffic has started, a bucket write takes the lane at time."""
         data &= MASK32
         if hop == 0:
             if address == 0:
@@ -656,16 +701,18 @@ class Block:
             elif address == 3:
                 bank.age_limit = value
         elif address == 0x13:
-            self.bucket_command(bank, registers, data)
+            self.bucket_command(bank, registers, data, time)
         elif address == 0x1C:
             self.profile_command(bank, registers, data)
 
-    def bucket_command(self, bank, registers, data):
+    def bucket_command(self, bank, registers, data, time=None):
         index = registers.get(0x10, 0)
         if data == 1:
+            if self.started and time is None:
+                raise ModelError("a bucket write during traffic needs its lane time")
             word = registers.get(0x11, 0) | (registers.get(0x12, 0) << 32)
-            tokens, last, profile, flag, slot = bucket_entry_fields(word)
-            bank.buckets[index] = Bucket(tokens, None, profile, flag, slot)
+            tokens, _, profile, flag, _ = bucket_entry_fields(word)
+            bank.write_bucket(index, tokens, profile, flag, time if self.started else None)
         elif data == 0:
             # The sweeper may have refilled the entry since it was written, at a
             # time we cannot know, so only a full bucket or one that cannot
@@ -818,6 +865,13 @@ class Block:
             bank.advance_lane(bank.lane_time + cycles)
             bank.advance_unit(bank.lane_time + UNIT_AFTER_LANE)
             bank.settle_returns(bank.lane_time)
+
+    def run_to(self, lane_time):
+        """Let the banks run on with no new traffic up to a lane time."""
+        for bank in self.banks:
+            bank.advance_lane(lane_time)
+            bank.advance_unit(lane_time + UNIT_AFTER_LANE)
+            bank.settle_returns(lane_time)
 
     # Merge, header slot credits and the ACK builder
 

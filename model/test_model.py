@@ -9,7 +9,7 @@ from checksum import (add, ipv4_checksum, ipv4_verifies, recover_payload_sum, rf
                       tcp_checksum, tcp_checksum_from_sums, tcp_incremental, tcp_verifies,
                       word_sum)
 from frl_model import (ACTION_DROP, ACTION_PASS, ACTION_TARPIT, DROP, FLAG_RST, PASS, TARPIT,
-                       Block, build_ack)
+                       Block, bucket_entry_word, build_ack)
 from traffic import Flow
 
 BYTE = 1024
@@ -247,6 +247,121 @@ class SlotTest(unittest.TestCase):
         self.assertEqual(outcome(block, 255)[1], 0)
         self.assertEqual(outcome(block, 256), (TARPIT, 2, 0))
         self.assertEqual(block.banks[2].free_count(), 0)
+
+
+def write_bucket(block, bank, index, profile, flag=0, slot=0, time=None):
+    """A ring bucket write; once traffic has started it takes the lane at time."""
+    hop = bank + 1
+    word = bucket_entry_word(0, 0, profile, flag, slot)
+    block.ring_write(hop, 0x10, index)
+    block.ring_write(hop, 0x11, word & 0xFFFFFFFF)
+    block.ring_write(hop, 0x12, word >> 32)
+    block.ring_write(hop, 0x13, 1, time)
+
+
+class BucketWriteTest(unittest.TestCase):
+    def block(self):
+        return block_with({(1, 1): (0, 0, ACTION_TARPIT), (1, 2): (0, 0, ACTION_DROP)})
+
+    def test_moving_open_flows_to_a_drop_profile_returns_every_slot(self):
+        block = self.block()
+        bank = block.banks[1]
+        for bucket in range(1, 257):
+            time = 100 * bucket
+            write_bucket(block, 1, bucket, 1, time=time if block.started else None)
+            block.push(make((bucket << 2) | 1, 100, bucket, 0), time + 10)
+            write_bucket(block, 1, bucket, 2, time=time + 60)
+        block.run_to(100 * 257 + 2000)
+        self.assertEqual(bank.free_count(), 256)
+        self.assertFalse(any(entry.valid for entry in bank.entries if entry is not None))
+        write_bucket(block, 1, 450, 1, time=100 * 257 + 2001)
+        block.push(make((450 << 2) | 1, 100, 450, 0), 100 * 257 + 2010)
+        block.finish()
+        self.assertTrue(all(outcome(block, index) == (TARPIT, 0, 1) for index in range(257)))
+        self.assertEqual(bank.free_count(), 255)
+        self.assertEqual((bank.buckets[256].flag, bank.buckets[256].profile), (0, 2))
+
+    def test_an_old_copy_gives_no_slot(self):
+        block = self.block()
+        bank = block.banks[1]
+        for bucket in (10, 20):
+            write_bucket(block, 1, bucket, 1)
+        first, second = (10 << 2) | 1, (20 << 2) | 1
+        block.push(make(first, 100, 0x1000, 0x2000), 0)
+        block.run_to(100)
+        copy = (bank.buckets[10].flag, bank.buckets[10].slot)
+        self.assertEqual(copy, (1, 0))
+        block.push(make(first, 60, 0x1064, 0x2000, FLAG_RST | 0x10), 100)
+        block.push(make(second, 100, 0x3000, 0x4000), 400)
+        block.run_to(500)
+        self.assertEqual((bank.buckets[20].flag, bank.buckets[20].slot), (1, 0))
+        write_bucket(block, 1, 10, 1, *copy, time=501)
+        block.run_to(600)
+        self.assertEqual((bank.buckets[10].flag, bank.buckets[10].slot), (0, 0))
+        block.push(make(first, 100, 0x5000, 0x6000), 600)
+        block.push(make(second, 100, 0x3100, 0x4100), 700)
+        block.finish()
+        jobs = [bank.responses[index].job for index in range(5)]
+        self.assertEqual(outcome(block, 1), (TARPIT, 3, 0))
+        self.assertEqual(jobs[3], (0x5000, 0x6000, 0x400))
+        self.assertEqual(jobs[4], (0x3000, 0x4000, 0x400))
+        self.assertEqual((bank.buckets[10].flag, bank.buckets[10].slot), (1, 1))
+        self.assertEqual(bank.entries[0].bucket, 20)
+        self.assertEqual(bank.free_count(), 254)
+
+    def test_a_write_never_sets_a_flag_or_a_slot(self):
+        block = self.block()
+        bank = block.banks[1]
+        write_bucket(block, 1, 7, 1, flag=1, slot=9)
+        self.assertEqual((bank.buckets[7].flag, bank.buckets[7].slot), (0, 0))
+        block.push(make((7 << 2) | 1, 100, 1, 2), 0)
+        block.finish()
+        self.assertEqual(outcome(block, 0), (TARPIT, 0, 1))
+        self.assertEqual((bank.buckets[7].flag, bank.buckets[7].slot), (1, 0))
+
+    def test_a_slot_that_rst_or_the_retry_limit_ended_is_released_once(self):
+        for flags, sequence in ((FLAG_RST | 0x10, 0x77), (0x10, 0x10)):
+            for gap in range(0, 12):
+                block = self.block()
+                block.apply_config([("W", 2, 1, 0)])
+                bank = block.banks[1]
+                write_bucket(block, 1, 3, 1)
+                write_bucket(block, 1, 4, 1)
+                block.push(make((3 << 2) | 1, 100, 0x10, 0x20), 0)
+                block.push(make((3 << 2) | 1, 100, sequence, 0x21, flags), 40)
+                write_bucket(block, 1, 3, 2, time=40 + 3 + 1 + gap)
+                block.push(make((4 << 2) | 1, 100, 0x30, 0x40), 80)
+                block.finish()
+                self.assertEqual(outcome(block, 1)[:2], (TARPIT, 3), f"gap {gap}")
+                self.assertEqual(bank.free_count(), 255, f"gap {gap}")
+                self.assertEqual((bank.buckets[4].flag, bank.buckets[4].slot), (1, 0))
+                self.assertTrue(bank.entries[0].valid)
+
+    def test_a_write_before_rst_ends_the_entry_and_rst_is_dropped(self):
+        block = self.block()
+        bank = block.banks[1]
+        write_bucket(block, 1, 3, 1)
+        block.push(make((3 << 2) | 1, 100, 0x10, 0x20), 0)
+        write_bucket(block, 1, 3, 1, time=42)
+        block.push(make((3 << 2) | 1, 100, 0x77, 0x21, FLAG_RST | 0x10), 40)
+        block.finish()
+        self.assertEqual(outcome(block, 1), (DROP, 0, 0))
+        self.assertEqual(bank.free_count(), 256)
+
+    def test_packets_wait_for_the_end(self):
+        block = self.block()
+        bank = block.banks[1]
+        for bucket in (3, 4):
+            write_bucket(block, 1, bucket, 1)
+        block.push(make((3 << 2) | 1, 100, 0x10, 0x20), 0)
+        block.push(make((4 << 2) | 1, 100, 0x30, 0x40), 10)
+        write_bucket(block, 1, 3, 2, time=60)
+        block.push(make((4 << 2) | 1, 100, 0x31, 0x40), 58)
+        block.push(make((4 << 2) | 1, 100, 0x32, 0x40), 62)
+        block.finish()
+        self.assertEqual(outcome(block, 2), (TARPIT, 1, 0))
+        self.assertEqual(outcome(block, 3), (TARPIT, 0, 1))
+        self.assertEqual(bank.free_count(), 255)
 
 
 if __name__ == "__main__":
