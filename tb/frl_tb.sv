@@ -7,6 +7,7 @@ module frl_tb;
   localparam int CHECK_CASE = 0;
   localparam int CHECK_FIXED = 1;
   localparam int CHECK_FLOOD = 2;
+  localparam int CHECK_STEP = 3;
 
   // Ring commands and statuses
   localparam logic [1:0] COMMAND_NOP = 2'd0;
@@ -521,6 +522,11 @@ module frl_tb;
       end
       CHECK_FLOOD:
         check_flood(item, v);
+      CHECK_STEP: begin
+        if ((v & item.desc.mask) !== (item.desc.value & item.desc.mask))
+          fail($sformatf("steps.txt line %0d: verdict %s, expected %016h under mask %016h", item.desc.index,
+                         verdict_text(v), item.desc.value, item.desc.mask));
+      end
       default: ;
     endcase
 
@@ -1072,6 +1078,26 @@ module frl_tb;
 
   op_t          config_ops [$];
   op_t          after_ops [$];
+
+  // Steps after a core reset, one at a time
+  typedef struct {
+    byte          kind;
+    int           line;
+    int           hop;
+    logic [15:0]  address;
+    logic [31:0]  data;
+    logic [31:0]  mask;
+    int           cycles;
+    int           source;
+    logic [191:0] desc;
+    logic [63:0]  value;
+    logic [63:0]  verdict_mask;
+    logic [31:0]  ack_sequence;
+    logic [31:0]  ack_acknowledgment;
+    logic [15:0]  ack_window;
+  } step_t;
+
+  step_t        steps [$];
   int           case_gap [$];
   logic [191:0] case_desc [$];
   logic [511:0] case_ack [$];
@@ -1151,6 +1177,40 @@ module frl_tb;
     $fclose(fd);
   endtask
 
+  task automatic read_steps(input string path);
+    int    fd;
+    string line;
+    step_t step;
+    int    fields;
+    int    number;
+    steps.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return;
+    number = 0;
+    while ($fgets(line, fd) > 0) begin
+      number++;
+      if (blank(line))
+        continue;
+      step = '{kind: line[0], line: number, hop: 0, address: 0, data: 0, mask: 32'hffffffff, cycles: 0, source: 0,
+               desc: 0, value: 0, verdict_mask: 0, ack_sequence: 0, ack_acknowledgment: 0, ack_window: 0};
+      case (line[0])
+        "W": fields = $sscanf(line, "W %h %h %h", step.hop, step.address, step.data) - 3;
+        "R": fields = $sscanf(line, "R %h %h %h %h", step.hop, step.address, step.data, step.mask) - 4;
+        "P": fields = $sscanf(line, "P %h %h %d", step.hop, step.address, step.source) - 3;
+        "T": fields = $sscanf(line, "T %d", step.cycles) - 1;
+        "D": fields = $sscanf(line, "D %h %h %h %h %h %h", step.desc, step.value, step.verdict_mask, step.ack_sequence,
+                              step.ack_acknowledgment, step.ack_window) - 6;
+        default: fields = -1;
+      endcase
+      if (fields != 0 || step.hop > 5)
+        fail($sformatf("%s: cannot read the line: %s", path, line));
+      else
+        steps.push_back(step);
+    end
+    $fclose(fd);
+  endtask
+
   task automatic load_case();
     int           fd;
     string        line;
@@ -1163,6 +1223,7 @@ module frl_tb;
 
     read_ops({case_directory, "/config.txt"}, 1, config_ops);
     read_ops({case_directory, "/after.txt"}, 0, after_ops);
+    read_steps({case_directory, "/steps.txt"});
 
     path = {case_directory, "/desc.txt"};
     fd = $fopen(path, "r");
@@ -2202,7 +2263,7 @@ module frl_tb;
     unused_buckets(bank, 2, buckets);
     post_profile(bank, 30, 16'h0, 24'hffffff, 2'd0);
     post_profile(bank, 31, 16'h0, 24'hffffff, 2'd3);
-    entry = bucket_entry(24'h3fffff, 26'h0, 5'd30, 1'b0, 8'h5a);
+    entry = bucket_entry(24'h3fffff, 26'h0, 5'd30, 1'b0, 8'h0);
     post_bucket(bank, buckets[0], entry);
     ring_sync();
     flood_tokens = entry[23:0];
@@ -2217,9 +2278,9 @@ module frl_tb;
       @(posedge clk_core);
     stall_edges.delete();
 
-    entries[0] = bucket_entry(24'h0abcde, 26'h2a5a5a5, 5'd17, 1'b0, 8'h3c);
+    entries[0] = bucket_entry(24'h0abcde, 26'h2a5a5a5, 5'd17, 1'b0, 8'h0);
     entries[1] = 0;
-    entries[2] = bucket_entry(24'h123456, 26'h0, 5'd31, 1'b0, 8'ha5);
+    entries[2] = bucket_entry(24'h123456, 26'h0, 5'd31, 1'b0, 8'h0);
     indexes = '{buckets[1], buckets[1], buckets[0]};
     commands = '{32'd1, 32'd0, 32'd1};
     names = '{"bucket write", "bucket read", "profile change of the flooded bucket"};
@@ -2605,7 +2666,7 @@ module frl_tb;
       post_write(1 + b, PROFILE_COMMAND, 32'd0);
       post_check(1 + b, PROFILE_RATE, 32'hbeef ^ b, 32'hffffffff, "profile after bad profile commands");
 
-      written = bucket_entry(24'habcdef ^ 24'(b), 26'h1234567, 5'(9 + b), 1'b0, 8'hc3 ^ 8'(b));
+      written = bucket_entry(24'habcdef ^ 24'(b), 26'h1234567, 5'(9 + b), 1'b0, 8'h0);
       post_bucket(b, 77 + b, written);
       post_write(1 + b, BUCKET_LOW, 32'h0);
       post_write(1 + b, BUCKET_HIGH, 32'h0);
@@ -3229,6 +3290,96 @@ module frl_tb;
              forced_latency_count[15], forced_latency_count[16], forced_latency_count[17]);
   endtask
 
+  // Writes to one node in one exchange, each followed by a result frame and the last by one more. A plain write
+  // has finished by the time a result frame has passed the node, so every write must be accepted. One that is
+  // refused fails, because the writes after it may have used a register that it did not set.
+  task automatic ring_write_group(input int hop, input logic [15:0] addresses [$], input logic [31:0] values [$]);
+    logic [63:0] frames [$];
+    logic [63:0] back [$];
+    int          statuses [$];
+    int          last;
+
+    foreach (addresses[k]) begin
+      frames.push_back(make_frame(hop, COMMAND_WRITE, addresses[k], values[k]));
+      frames.push_back(make_frame(hop, COMMAND_RESULT, addresses[k], 32'h0));
+    end
+    frames.push_back(make_frame(hop, COMMAND_RESULT, 16'h0, 32'h0));
+    ring_exchange(frames, back, statuses);
+    foreach (addresses[k])
+      if (statuses[2 * k] != STATUS_ACCEPTED)
+        fail($sformatf("write of %08h to hop %0d address %04h, one frame after the write before it, came back %s %0d",
+                       values[k], hop, addresses[k], "with status", statuses[2 * k]));
+    last = frames.size() - 1;
+    if (statuses[last] != STATUS_DONE || back[last][31:0] !== 32'h0)
+      fail($sformatf("the last of %0d writes to hop %0d finished with status %0d and data %08h", addresses.size(), hop,
+                     statuses[last], back[last][31:0]));
+  endtask
+
+  // tarpit_slots: the steps of the case file after a core reset, each once the one before has finished. A P line
+  // writes back the value that the read on the line it names returned, as a host writes back its copy of an
+  // entry. Consecutive writes to one node go as a group.
+  task automatic run_steps();
+    logic [31:0] value;
+    logic [31:0] copies [int];
+    desc_t       item;
+    int          i;
+    logic [15:0] addresses [$];
+    logic [31:0] values [$];
+
+    if (steps.size() == 0) begin
+      fail($sformatf("%s/steps.txt has no steps", case_directory));
+      return;
+    end
+    i = 0;
+    while (i < steps.size()) begin
+      case (steps[i].kind)
+        "W", "P": begin
+          addresses.delete();
+          values.delete();
+          for (int j = i; j < steps.size() && steps[j].hop == steps[i].hop && steps[j].kind inside {"W", "P"}; j++) begin
+            if (steps[j].kind == "P" && !copies.exists(steps[j].source)) begin
+              fail($sformatf("steps.txt line %0d: line %0d holds no read", steps[j].line, steps[j].source));
+              break;
+            end
+            addresses.push_back(steps[j].address);
+            values.push_back(steps[j].kind == "P" ? copies[steps[j].source] : steps[j].data);
+          end
+          ring_write_group(steps[i].hop, addresses, values);
+          i += addresses.size() - 1;
+        end
+        "R": begin
+          ring_read(steps[i].hop, steps[i].address, value);
+          copies[steps[i].line] = value;
+          if ((value & steps[i].mask) !== (steps[i].data & steps[i].mask))
+            fail($sformatf("steps.txt line %0d: hop %0d address %04h reads %08h, expected %08h under mask %08h",
+                           steps[i].line, steps[i].hop, steps[i].address, value, steps[i].data, steps[i].mask));
+        end
+        "T": repeat (steps[i].cycles) @(posedge clk_core);
+        default: begin
+          item = directed(0, steps[i].desc, CHECK_STEP, steps[i].value, steps[i].verdict_mask, 0);
+          item.index = steps[i].line;
+          item.known = 1;
+          item.ack_sequence = steps[i].ack_sequence;
+          item.ack_acknowledgment = steps[i].ack_acknowledgment;
+          item.ack_window = steps[i].ack_window;
+          desc_queue.push_back(item);
+          wait_verdicts($sformatf("steps.txt line %0d", steps[i].line));
+        end
+      endcase
+      i++;
+    end
+    wait_acks("steps");
+    $display("tarpit_slots: %0d steps after the core reset", steps.size());
+  endtask
+
+  task automatic slot_end_checks();
+    check_counters(expected_mismatches, expected_passed, expected_timeouts);
+    core_reset(40);
+    repeat (OPEN_LIMIT + 10) @(posedge clk_core);
+    watchdog_cycles = cycle + 500 * steps.size() + 300000;
+    run_steps();
+  endtask
+
   // ------------------------------------------------------------------
   // The run
   // ------------------------------------------------------------------
@@ -3331,6 +3482,7 @@ module frl_tb;
       "tarpit_slots": begin
         tarpit_slot_checks();
         forced_cycle_latency_check();
+        slot_end_checks();
       end
       "mixed": release_race_checks();
       "corners": large_length_checks();

@@ -207,7 +207,12 @@ module frl_tb_ack (
       window = word(frame, 48);
     end
     expected = expected_frame(job.header, sequence_number, acknowledgment_number, window);
-    if (frame !== expected)
+    if (frame !== expected && job.known)
+      fail($sformatf("ACK frame %0d carries sequence %08h, acknowledgment %08h and window %04h, %s:%s", frames,
+                     {word(frame, 38), word(frame, 40)}, {word(frame, 42), word(frame, 44)}, word(frame, 48),
+                     $sformatf("expected %08h, %08h and %04h", sequence_number, acknowledgment_number, window),
+                     differences(frame, expected)));
+    else if (frame !== expected)
       fail($sformatf("ACK frame %0d differs from its header's:%s", frames, differences(frame, expected)));
 
     if (!job.from_case)
