@@ -3372,12 +3372,384 @@ module frl_tb;
     $display("tarpit_slots: %0d steps after the core reset", steps.size());
   endtask
 
+  // Flag and slot of a bucket, from the high word of its entry
+  task automatic read_bucket_high(input int bank, input int bucket, output logic [31:0] high);
+    ring_write_group(1 + bank, '{BUCKET_INDEX, BUCKET_COMMAND}, '{bucket, 32'd0});
+    ring_read(1 + bank, BUCKET_HIGH, high);
+  endtask
+
+  // Once traffic is quiet, every slot of the bank is free or held by exactly one bucket. Only the buckets listed
+  // have had tarpit traffic since the core reset, so only they can hold a flag.
+  task automatic slot_count_check(input int bank, input int buckets [$], input string what);
+    logic [31:0] free;
+    logic [31:0] high;
+    int          flagged;
+    int          holders [int];
+
+    ring_read(1 + bank, FREE_SLOTS, free);
+    flagged = 0;
+    foreach (buckets[i]) begin
+      read_bucket_high(bank, buckets[i], high);
+      if (!high[23])
+        continue;
+      flagged++;
+      if (holders.exists(high[31:24]))
+        fail($sformatf("%s: buckets %0d and %0d of bank%0d both hold slot %0d", what, holders[high[31:24]], buckets[i],
+                       bank, high[31:24]));
+      holders[high[31:24]] = buckets[i];
+    end
+    if (int'(free) + flagged != 256)
+      fail($sformatf("%s: bank%0d has %0d free slots and %0d flagged buckets, %0d slots in all", what, bank, free,
+                     flagged, int'(free) + flagged));
+  endtask
+
+  // Verdict classes of the races
+  function automatic bit verdict_is(logic [63:0] v, logic [1:0] code, logic [1:0] reason);
+    return v[1:0] == code && v[4:3] == reason;
+  endfunction
+
+  // The cycle, counted from the sending of its frame, at which a bucket write that is not held up reaches the
+  // lane, as the transfer edge of the first descriptor that sees it. A bucket whose packets pass (profile 3)
+  // is moved to a drop profile (4) while its packets come every other cycle. The frame leaves the host lag
+  // cycles after it is queued.
+  task automatic write_landing(input int bank, input int bucket, output int landing, output int lag);
+    int          hop;
+    int          serial;
+    longint      sent;
+    logic [63:0] returned;
+    int          count;
+    bit          exempt;
+    int          status;
+    logic [31:0] value;
+    int          first;
+    logic [63:0] command;
+    longint      queued;
+
+    hop = 1 + bank;
+    post_write(hop, BUCKET_INDEX, bucket);
+    post_write(hop, BUCKET_LOW, 32'h0);
+    post_write(hop, BUCKET_HIGH, {8'h0, 1'b0, 5'd4, 18'h0});
+    ring_sync();
+    directed_verdicts.delete();
+    directed_edges.delete();
+    for (int k = 0; k < 240; k++)
+      desc_queue.push_back(directed(k == 0 ? 2 : 1, make_descriptor(bucket * 4 + bank, 64, 32'(k), 32'h0, FLAG_ACK,
+                                                                    32'(k)), CHECK_FIXED, 0, 0, 0));
+    while (desc_queue.size() > 200)
+      @(posedge clk_core);
+    command = make_frame(hop, COMMAND_WRITE, BUCKET_COMMAND, 32'd1);
+    @(posedge clk_ring);
+    queued = cycle;
+    u_ring.send('{command}, serial);
+    while (!u_ring.frame_sent(serial))
+      @(posedge clk_core);
+    sent = cycle;
+    lag = int'(sent - queued);
+    wait_verdicts("packets around a bucket write");
+    u_ring.collect(serial, returned, count, exempt);
+    if (check_return(command, returned, count, exempt) != STATUS_ACCEPTED)
+      fail("the bucket write that finds its own landing was not accepted");
+    ring_access(hop, COMMAND_RESULT, BUCKET_COMMAND, 32'h0, status, value);
+
+    first = -1;
+    foreach (directed_verdicts[i]) begin
+      if (first < 0 && verdict_is(directed_verdicts[i], 2'd1, 2'd0))
+        first = i;
+      else if (first < 0 && !verdict_is(directed_verdicts[i], 2'd0, 2'd1))
+        fail($sformatf("packet before the profile change: %s, expected pass reason 1",
+                       verdict_text(directed_verdicts[i])));
+      else if (first >= 0 && !verdict_is(directed_verdicts[i], 2'd1, 2'd0))
+        fail($sformatf("packet after the profile change: %s, expected drop reason 0",
+                       verdict_text(directed_verdicts[i])));
+    end
+    if (first <= 0) begin
+      fail("no packet around the bucket write saw it come in");
+      landing = 16;
+    end else begin
+      landing = int'(directed_edges[first] - sent);
+    end
+    $display("tarpit_slots: a bucket write reaches the lane %0d cycles after its frame has been sent", landing);
+  endtask
+
+  // A write that clears the flag of bucket race, landing offset cycles before the packet that ends the same
+  // connection: an RST, or with resend a retransmission past a retry limit of 0. A new flow follows once the
+  // slot is back, the bank's slots are counted, and RSTs close both flows. The outcome tells which of the write
+  // and the packet reached the lane first.
+  localparam logic [15:0] RACE_WINDOW = 16'h0123;
+
+  task automatic end_race(input int bank, input bit resend, input int offset, input int landing, input int buckets [$],
+                          input int trial, output int placed, output bit write_first);
+    int          hop;
+    int          race;
+    int          newcomer;
+    logic [31:0] sequence_number;
+    logic [31:0] acknowledgment_number;
+    int          serial;
+    longint      sent;
+    desc_t       item;
+    logic [63:0] v;
+    logic [63:0] returned;
+    int          count;
+    bit          exempt;
+    int          status;
+    int          polls;
+    logic [31:0] value;
+    string       what;
+    logic [63:0] command;
+
+    hop = 1 + bank;
+    race = buckets[1] * 4 + bank;
+    newcomer = buckets[2] * 4 + bank;
+    sequence_number = 32'h5100_0000 + 32'(trial * 4096);
+    acknowledgment_number = 32'h5200_0000 + 32'(trial * 16);
+    what = $sformatf("RST race %0d, offset %0d", trial, offset);
+    if (resend)
+      what = $sformatf("retransmission race %0d, offset %0d", trial, offset);
+    write_first = 0;
+    placed = offset;
+
+    desc_queue.push_back(tarpit_packet(5, race, sequence_number, acknowledgment_number, FLAG_ACK, TARPIT_ACK,
+                                       MASK_REASON_ACK, 1, RACE_WINDOW));
+    wait_verdicts(what);
+    ring_write_group(hop, '{BUCKET_INDEX, BUCKET_LOW, BUCKET_HIGH}, '{buckets[1], 32'h0, {8'h0, 1'b0, 5'd1, 18'h0}});
+
+    // the write, then the packet timed from it
+    command = make_frame(hop, COMMAND_WRITE, BUCKET_COMMAND, 32'd1);
+    @(posedge clk_ring);
+    u_ring.send('{command}, serial);
+    while (!u_ring.frame_sent(serial))
+      @(posedge clk_core);
+    sent = cycle;
+    while (cycle < sent + landing + offset - 2)
+      @(posedge clk_core);
+    directed_verdicts.delete();
+    directed_edges.delete();
+    if (resend)
+      item = tarpit_packet(0, race, sequence_number, acknowledgment_number + 1, FLAG_ACK, 0, 0, 1, RACE_WINDOW);
+    else
+      item = tarpit_packet(0, race, sequence_number + 32'd1000, 32'h0, FLAG_RST, 0, 0, 0, 0);
+    desc_queue.push_back(item);
+    desc_queue.push_back(tarpit_packet(24, newcomer, sequence_number + 32'd77, acknowledgment_number + 32'd7, FLAG_ACK,
+                                       TARPIT_ACK, MASK_REASON_ACK, 1, RACE_WINDOW));
+    wait_directed(what);
+
+    u_ring.collect(serial, returned, count, exempt);
+    if (check_return(command, returned, count, exempt) != STATUS_ACCEPTED)
+      fail($sformatf("%s: the bucket write was not accepted", what));
+    status = STATUS_PENDING;
+    polls = 0;
+    while (status == STATUS_PENDING && polls < 50) begin
+      ring_access(hop, COMMAND_RESULT, BUCKET_COMMAND, 32'h0, status, value);
+      polls++;
+    end
+    if (status != STATUS_DONE)
+      fail($sformatf("%s: the bucket write finished with status %0d", what, status));
+
+    if (directed_verdicts.size() == 2) begin
+      v = directed_verdicts[0];
+      placed = int'(directed_edges[0] - sent) - landing;
+      if (verdict_is(v, 2'd2, 2'd3))
+        write_first = 0;
+      else if (!resend && verdict_is(v, 2'd1, 2'd0))
+        write_first = 1;
+      else if (resend && (verdict_is(v, 2'd2, 2'd0) || verdict_is(v, 2'd2, 2'd1)))
+        write_first = 1;
+      else if (resend)
+        fail($sformatf("%s: %s, expected tarpit reason 3, or reason 0 or 1 after the write", what, verdict_text(v)));
+      else
+        fail($sformatf("%s: %s, expected tarpit reason 3, or drop reason 0 after the write", what, verdict_text(v)));
+    end
+    repeat (100) @(posedge clk_core);
+    slot_count_check(bank, buckets[0:2], what);
+
+    // close both flows
+    directed_verdicts.delete();
+    desc_queue.push_back(tarpit_packet(5, race, 32'h5300_0000, 32'h0, FLAG_RST, 0, 0, 0, 0));
+    desc_queue.push_back(tarpit_packet(5, newcomer, 32'h5300_0000, 32'h0, FLAG_RST, 0, 0, 0, 0));
+    wait_directed(what);
+    foreach (directed_verdicts[i])
+      if (!verdict_is(directed_verdicts[i], 2'd2, 2'd3) && !verdict_is(directed_verdicts[i], 2'd1, 2'd0))
+        fail($sformatf("%s: closing RST %s, expected tarpit reason 3 or drop reason 0", what,
+                       verdict_text(directed_verdicts[i])));
+    repeat (50) @(posedge clk_core);
+  endtask
+
+  // With ageing on, a write that clears the flag of bucket race lands offset cycles from the walk step that ages
+  // out the same slot. The walk's tick comes from the calibration, which gives the forced step's edge.
+  task automatic age_race(input int bank, input int offset, input int landing, input int lag, input longint step,
+                          input int buckets [$], input int trial, output int placed);
+    localparam int PERIOD = 3 * 1024;
+    int          hop;
+    int          race;
+    int          newcomer;
+    longint      tick;
+    int          serial;
+    longint      sent;
+    logic [63:0] returned;
+    int          count;
+    bit          exempt;
+    int          status;
+    int          polls;
+    logic [31:0] value;
+    string       what;
+    logic [63:0] command;
+
+    hop = 1 + bank;
+    race = buckets[1] * 4 + bank;
+    newcomer = buckets[2] * 4 + bank;
+    what = $sformatf("ageing race %0d, offset %0d", trial, offset);
+    tick = step;
+    while (tick < cycle + 1400)
+      tick += PERIOD;
+    while (cycle < tick - 1400)
+      @(posedge clk_core);
+
+    desc_queue.push_back(tarpit_packet(5, race, 32'h5400_0000 + 32'(trial * 4096), 32'h5500_0000 + 32'(trial),
+                                       FLAG_ACK, TARPIT_ACK, MASK_REASON_ACK, 1, RACE_WINDOW));
+    wait_directed(what);
+    ring_write_group(hop, '{BUCKET_INDEX, BUCKET_LOW, BUCKET_HIGH}, '{buckets[1], 32'h0, {8'h0, 1'b0, 5'd1, 18'h0}});
+
+    // clk_ring edges come every eight or nine cycles, so the write lands up to four cycles from its offset
+    do
+      @(posedge clk_ring);
+    while (cycle + lag + 4 < tick + offset - landing);
+    command = make_frame(hop, COMMAND_WRITE, BUCKET_COMMAND, 32'd1);
+    u_ring.send('{command}, serial);
+    while (!u_ring.frame_sent(serial))
+      @(posedge clk_core);
+    sent = cycle;
+    placed = int'(sent + landing - tick);
+    while (cycle < tick + 60)
+      @(posedge clk_core);
+    desc_queue.push_back(tarpit_packet(0, newcomer, 32'h5600_0000 + 32'(trial), 32'h5700_0000, FLAG_ACK, TARPIT_ACK,
+                                       MASK_REASON_ACK, 1, RACE_WINDOW));
+    wait_directed(what);
+    u_ring.collect(serial, returned, count, exempt);
+    if (check_return(command, returned, count, exempt) != STATUS_ACCEPTED)
+      fail($sformatf("%s: the bucket write was not accepted", what));
+    status = STATUS_PENDING;
+    polls = 0;
+    while (status == STATUS_PENDING && polls < 50) begin
+      ring_access(hop, COMMAND_RESULT, BUCKET_COMMAND, 32'h0, status, value);
+      polls++;
+    end
+    if (status != STATUS_DONE)
+      fail($sformatf("%s: the bucket write finished with status %0d", what, status));
+
+    // counted before the next walk
+    slot_count_check(bank, buckets[1:2], what);
+    if (cycle > tick + PERIOD)
+      fail($sformatf("%s: the slot count ended after the next walk had started", what));
+  endtask
+
+  // tarpit_slots, after the steps: writes that clear a flag race the RST, the retransmission past the retry limit
+  // and the ageing walk that end the same connection, in bank3, each followed by a count of the bank's slots
+  task automatic slot_race_checks();
+    localparam int BANK = 3;
+    int          hop;
+    int          buckets [$];
+    int          landing;
+    int          lag;
+    int          offsets [$];
+    int          placed;
+    bit          write_first;
+    int          firsts [2];
+    int          seconds [2];
+    string       placements;
+    string       ending;
+    longint      forced;
+
+    hop = 1 + BANK;
+    buckets = '{400, 401, 402, 403};
+    post_write(hop, TARPIT_WINDOW, {16'h0, RACE_WINDOW});
+    post_profile(BANK, 1, 16'h0, 24'h0, 2'd2);
+    post_profile(BANK, 3, 16'h0, 24'h0, 2'd0);
+    post_profile(BANK, 4, 16'h0, 24'h0, 2'd1);
+    for (int k = 0; k < 3; k++)
+      post_bucket(BANK, buckets[k], bucket_entry(24'h0, 26'h0, 5'd1, 1'b0, 8'h0));
+    post_bucket(BANK, buckets[3], bucket_entry(24'h0, 26'h0, 5'd3, 1'b0, 8'h0));
+    ring_sync();
+    write_landing(BANK, buckets[3], landing, lag);
+
+    // a third flow holds a slot through the RST and retransmission races
+    desc_queue.push_back(tarpit_packet(5, buckets[0] * 4 + BANK, 32'h5000_0000, 32'h5000_1000, FLAG_ACK, TARPIT_ACK,
+                                       MASK_REASON_ACK, 1, RACE_WINDOW));
+    wait_directed("slot race bystander");
+
+    offsets = '{-6, -3, -1, 0, 1, 3, 6};
+    for (int kind = 0; kind < 2; kind++) begin
+      ending = "RST";
+      if (kind == 1) begin
+        ending = "retransmission";
+        ring_write(hop, RETRY_LIMIT, 32'd0);
+      end
+      firsts[kind] = 0;
+      seconds[kind] = 0;
+      placements = "";
+      foreach (offsets[i]) begin
+        end_race(BANK, kind == 1, offsets[i], landing, buckets, kind * 100 + i, placed, write_first);
+        if (write_first)
+          firsts[kind]++;
+        else
+          seconds[kind]++;
+        placements = {placements, $sformatf(" %0d%s", placed, write_first ? "w" : "p")};
+      end
+      $display("tarpit_slots: %s races, offset of the packet from the write and which came first:%s", ending,
+               placements);
+      if (firsts[kind] == 0 || seconds[kind] == 0)
+        fail($sformatf("the writes landed %0d times before and %0d times after the %s, expected both", firsts[kind],
+                       seconds[kind], ending));
+    end
+    desc_queue.push_back(tarpit_packet(5, buckets[0] * 4 + BANK, 32'h5300_0000, 32'h0, FLAG_RST, TARPIT_ENDED,
+                                       MASK_REASON_ACK, 0, 0));
+    wait_directed("slot race bystander closed");
+
+    // Ageing: with AGE_LIMIT 1 every walk ends every connection. With ACKs off, packets every third cycle keep the
+    // unit busy, so the walk step waits 64 cycles and then takes the unit from the packet that arrives, which gets
+    // reason 1. The same step without packets comes 64 cycles earlier.
+    post_write(hop, AGE_LIMIT, 32'd1);
+    post_write(hop, AGE_TICK, 32'd3);
+    post_write(HOP_TOP, CONTROL, 32'h0);
+    ring_sync();
+    directed_verdicts.delete();
+    directed_edges.delete();
+    for (int k = 0; k < 1100; k++)
+      desc_queue.push_back(tarpit_packet(k == 0 ? 5 : 2, buckets[1] * 4 + BANK, 32'h5800_0000 + 32'(k * 100),
+                                         32'h5900_0000, FLAG_ACK, 64'h02, 64'h03, 0, 0));
+    wait_directed("packets that find the ageing walk");
+    ring_write(HOP_TOP, CONTROL, 32'h1);
+    forced = -1;
+    foreach (directed_verdicts[i]) begin
+      if (directed_verdicts[i][4:3] == 2'd1) begin
+        forced = directed_edges[i];
+        break;
+      end
+    end
+    if (forced < 0) begin
+      fail("no forced walk step among 1100 packets every third cycle with ageing on");
+      return;
+    end
+    repeat (300) @(posedge clk_core);
+
+    offsets = '{-8, -4, 0, 4, 8};
+    placements = "";
+    foreach (offsets[i]) begin
+      age_race(BANK, offsets[i], landing, lag, forced - 64, buckets, 200 + i, placed);
+      placements = {placements, $sformatf(" %0d", placed)};
+    end
+    $display("tarpit_slots: ageing races, offset of the write from the walk step:%s", placements);
+    ring_write(hop, AGE_TICK, 32'd0);
+    repeat (3000) @(posedge clk_core);
+    slot_count_check(BANK, buckets[0:2], "after the races");
+  endtask
+
   task automatic slot_end_checks();
     check_counters(expected_mismatches, expected_passed, expected_timeouts);
     core_reset(40);
     repeat (OPEN_LIMIT + 10) @(posedge clk_core);
     watchdog_cycles = cycle + 500 * steps.size() + 300000;
     run_steps();
+    slot_race_checks();
   endtask
 
   // ------------------------------------------------------------------
