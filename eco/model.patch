@@ -1,5 +1,5 @@
 diff --git a/model/frl_model.py b/model/frl_model.py
-index 733ee8f..2a76faf 100644
+index 5b0918f..50196f2 100644
 --- a/model/frl_model.py
 +++ b/model/frl_model.py
 @@ -161,9 +161,10 @@ class Scenario:
@@ -14,7 +14,7 @@ index 733ee8f..2a76faf 100644
          self.tarpit_window = 0x400
          self.retry_limit = 3
          self.age_tick = 0
-@@ -344,7 +345,7 @@ class Bank:
+@@ -360,7 +361,7 @@ class Bank:
                  self.queue_release(time, slot, bucket)
                  self.respond(index, TARPIT, 3)
              else:
@@ -23,7 +23,7 @@ index 733ee8f..2a76faf 100644
                  self.respond(index, TARPIT, 0, (entry.expected, entry.own, entry.window))
          else:
              self.respond(index, TARPIT, 0, (entry.expected, entry.own, entry.window))
-@@ -612,10 +613,12 @@ class Job:
+@@ -656,10 +657,12 @@ class Job:
  # The whole block
  
  class Block:
@@ -39,7 +39,7 @@ index 733ee8f..2a76faf 100644
          self.job_timeout = 64
          self.registers = {hop: {} for hop in range(6)}
 diff --git a/model/generate.py b/model/generate.py
-index f13e839..c85f2ce 100644
+index 1897a87..f0eb1f4 100644
 --- a/model/generate.py
 +++ b/model/generate.py
 @@ -92,6 +92,8 @@ class Setup:
@@ -51,7 +51,7 @@ index f13e839..c85f2ce 100644
      def __init__(self, name, seed, bounds=None):
          self.name = name
          self.random = random.Random(seed)
-@@ -111,7 +113,7 @@ class Case:
+@@ -112,7 +114,7 @@ class Case:
      # Traffic
  
      def begin(self):
@@ -60,7 +60,7 @@ index f13e839..c85f2ce 100644
          self.config_lines = self.block.apply_config(self.setup.operations)
          for bank, bucket in self.assumed:
              self.block.assume_full(bank, bucket)
-@@ -146,7 +148,7 @@ class Case:
+@@ -147,7 +149,7 @@ class Case:
      # Results
  
      def replay(self, scenario):
@@ -69,7 +69,16 @@ index f13e839..c85f2ce 100644
          block.apply_config(self.setup.operations)
          for bank, bucket in self.assumed:
              block.assume_full(bank, bucket)
-@@ -1014,7 +1016,10 @@ def main():
+@@ -322,7 +324,7 @@ class Steps:
+ 
+     def __init__(self, seed):
+         self.random = random.Random(seed)
+-        self.block = Block()
++        self.block = Block(halve_window=Case.halve_window)
+         self.time = 0
+         self.shadow = {}
+         self.values = {}
+@@ -1222,7 +1224,10 @@ def main():
      parser = argparse.ArgumentParser(description=__doc__)
      parser.add_argument("names", nargs="*", help="cases to write (default: all)")
      parser.add_argument("--root", default=ROOT, help="project root")
@@ -81,7 +90,7 @@ index f13e839..c85f2ce 100644
      total = 0
      for name in names:
 diff --git a/model/test_model.py b/model/test_model.py
-index 13fc933..287f2b9 100644
+index 01b7826..ad2bdb3 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -15,9 +15,9 @@ from traffic import Flow
