@@ -300,3 +300,123 @@ of simulation). Gate-level simulation of every run, the new trials among
 them, passed at every level on the netlists of the build of record (24 of
 24 each for frl_bank, frl_ack, frl_top, frl_bank_eco and frl_top_eco, 305
 to 473 s at two threads each).
+
+Bucket writes that end a tarpit connection
+------------------------------------------
+
+The interface specification now keeps a bucket's tarpit flag and slot
+through a ring bucket write. The write sets the tokens, the time and the
+profile, can clear the flag but never set it, and never changes the slot.
+A write that clears a set flag ends the connection, and the tarpit unit
+releases the slot once, whichever of RST, the retry limit, ageing or the
+write ends it first. The RTL of 415fc83 still wrote the whole entry, so a
+host that moved an open tarpit flow to a drop profile lost its slot for
+good, and one that wrote back an old copy of an entry pointed the bucket at
+a slot that another bucket held.
+
+The checks went into tarpit_slots, since the bench already has its twelve
+runs. The model takes the new rule and writes the run's steps.txt, which the
+bench takes after a core reset at the end of the run:
+
+- bank1: 256 buckets in turn take a slot on a tarpit profile and are moved
+  to a drop profile by a write with the flag 0. FREE_SLOTS must read 256
+  after the first and 2,000 cycles after the last, and bucket 450 must then
+  take a slot (tarpit reason 0, FREE_SLOTS 255).
+- bank2, with three flows on slots 0 to 2: bucket 10 takes slot 3, its
+  entry is read, an RST ends it, bucket 20 takes slot 3, and the old copy of
+  bucket 10 is written back. Bucket 10 must read flag 0, and its next packet
+  must take slot 4 and get an ACK with its own numbers, while bucket 20 is
+  still answered from its entry.
+- bank2: a write with flag 1 and bucket 20's slot must leave bucket 30
+  unflagged on slot 0.
+
+Then the bench races writes that clear a flag in bank3 and counts the slots
+after each race. A write reaches the lane 37 cycles after its frame has
+left the host, which the bench measures first from a profile change under
+packets every other cycle. The count is FREE_SLOTS plus the flagged buckets
+among those with tarpit traffic since the reset, which must be 256, with no
+slot held twice.
+
+============== ======================================= ==================
+Race           Offsets in cycles                       End request RTL
+============== ======================================= ==================
+RST            -6p -3p -1w 0w 1w 3w 6w                 every count 256
+Retransmission -6p -3p -1w 0w 1w 3w 6w, RETRY_LIMIT 0  every count 256
+Ageing walk    -10 -2 -2 7 7                           every count 256
+============== ======================================= ==================
+
+For the RST and the retransmission, the offset is that of the packet's
+transfer edge from the first edge that sees the write, and p or w tells
+which reached the lane first. For the walk, it is that of the write from
+the walk step.
+
+The ageing races run with AGE_TICK 3 and AGE_LIMIT 1. Packets every third
+cycle with ACKs off keep the unit busy, so the walk step is forced after 64
+cycles and shows as a verdict with reason 1, which places the walk. Each
+write is then sent at the clk_ring edge nearest its offset, so it lands up
+to four cycles from it.
+
+On the RTL of 415fc83 (``signoff run signoff/frl_top.toml --only
+lock,design,bench -j 2``, commit c47a904), eleven runs pass and
+tarpit_slots stops after eight failures:
+
+.. code-block:: text
+
+   BENCH FAIL tarpit_slots at 62007217 (cycle 65686): steps.txt line 14: hop 2 address 0004 reads 000000ff, expected 00000100 under mask ffffffff
+   BENCH FAIL tarpit_slots at 266335217 (cycle 282135): steps.txt line 1546: hop 2 address 0004 reads 00000000, expected 00000100 under mask ffffffff
+   BENCH FAIL tarpit_slots at 267965728 (cycle 283862): steps.txt line 1554: verdict 3c434ec50064e132 (verdict 2, ack 0, reason 2, flow 709, length 100, time 3c434ec5), expected 3c434ec50064e126 under mask ffffffffffffffff
+   BENCH FAIL tarpit_slots at 268303217 (cycle 284220): steps.txt line 1555: hop 2 address 0004 reads 00000000, expected 000000ff under mask ffffffff
+   BENCH FAIL tarpit_slots at 269263217 (cycle 285236): steps.txt line 1558: hop 2 address 0012 reads 0004035d, expected 00840000 under mask fffc0000
+   BENCH FAIL tarpit_slots at 275711217 (cycle 292067): steps.txt line 1597: hop 3 address 0012 reads 0384036c, expected 03040000 under mask fffc0000
+   BENCH FAIL ack at 275743344: ACK frame 262 carries sequence ec585b41, acknowledgment 4dab4d26 and window 0400, expected 1b6f61f9, 2e1f7edc and 0400: ...
+   BENCH FAIL tarpit_slots at 276679217 (cycle 293092): steps.txt line 1601: hop 3 address 0012 reads 0384037d, expected 04840000 under mask fffc0000
+
+The first five are the 256 flows of bank1: one slot is lost with the first
+flow and all of them with the last, and bucket 450 gets reason 2 and no
+flag. The last three are the old copy in bank2: it reads back flag 1 on slot
+3, and the next packet of bucket 10 is answered with bucket 20's numbers and
+leaves it on slot 3. The races were not reached. In a scratch copy with no
+limit on failures, every RST and retransmission race in which the write came
+first left a slot out of the count (253 free and 2 flagged after the
+first), and the ageing races passed, since the walk still frees the slot.
+
+We ran the same bench on a merge with the RTL of 2cd004d, which adds the
+end request:
+
+=============================== ======================= =======================
+Check                           RTL of 415fc83          With the end request
+=============================== ======================= =======================
+Bench, twelve runs              11 pass                 12 pass
+tarpit_slots                    fails, 293,092 cycles   passes, 413,618 cycles
+tarpit_slots simulation         3.7 s                   4.8 s (0.8 s before)
+Twelve runs, simulation         16.5 s                  17.7 s (13.1 s before)
+Top coverage, lines, branches   not run                 100% (973), 100% (425)
+Bank mutants, all and control   not run                 29 of 30, 18 of 20
+Top mutants, all and control    not run                 30 of 30, 19 of 20
+ECO bench of the top            not run                 12 pass
+=============================== ======================= =======================
+
+The ECO bench is ``make eco-bench`` with ``ECO_LEVELS=frl_top
+ECO_CHECKS=lock,design,bench`` on that merge, whose rtl.patch is the one
+of 2cd004d. make eco-src applies every patch with no fuzz, and make
+eco-cases passes.
+
+The bank draw has a new survivor, 107 (control), the end's bucket compare
+stuck at 1 ('stored_bucket == compute_bucket' in frl_tarpit_unit). We
+found no sequence in which an end request meets another bucket's entry. A
+write can only end a connection while the lane still holds the bucket's
+flag, and the slot goes back to the free map only after a release has
+passed the lane, which is after the write. The end is then already waiting,
+and it takes the unit ahead of the first update of any new flow. The
+compare therefore has no effect that an output shows, and the mutant stays
+listed. The other survivors are 10 and 95 of the bank and bank0's byte
+alignment at the top, as above.
+
+Not run: gate-level simulation of the new steps and races, coverage at the
+partition levels, and the ACK partition's mutants, whose RTL did not
+change.
+
+The bench reads two things that the specification leaves open. A bucket
+that has never held a slot reads slot 0 after the initialisation sweep, and
+a bucket keeps its old slot number, with the flag clear, after a release or
+an end.

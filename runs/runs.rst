@@ -87,6 +87,8 @@ gatesim, new checks  a94e532 gatesim                                            
 bench, forced cycles 60d06e1 RTL bench                                                 Bench and mutants
 bench, ring reset    9605867 RTL bench                                                 Bench and mutants
 gatesim, ring reset  9605867 gatesim                                                   Bench and mutants
+bench, bucket writes c47a904 RTL bench                                                 Bench and mutants
+bench, end request   c47a904 RTL bench                                                 Bench and mutants
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells
@@ -112,3 +114,5 @@ probe beside it (runs/closure.rst, "Clean make signoff of release 1.0");
 "ack route, clean rel" and "top route, clean rel" count the router's
 violations after its last pass; the excerpt of the run is
 runs/clean_release_1.0.txt.
+The row "bench, end request" ran the bench of c47a904 on a merge with the
+RTL of 2cd004d.
