@@ -76,7 +76,7 @@ bank, clean release  dc8007b signoff   +3.7   0      +6.2    0        0      4,9
 bank ECO, clean rel. dc8007b signoff   +3.5   0      +6.7    0        0      4,952    Closure
 ack route, clean rel dc8007b route                           0                        Closure
 ack, clean release   dc8007b signoff   +14.7  0      +10.1   0        0      6,901    Closure
-ack grid probe M5 x2 dc8007b drt pass                        11,166 @60%              Closure
+ack grid probe M5 x2 dc8007b drt pass                        11,166          Closure, router at 60%
 top route, clean rel dc8007b route                           0                        Closure
 top, clean release   dc8007b signoff   +10.7  0      +2.3    0        0               Closure
 top ECO, clean rel.  dc8007b signoff   +10.7  0      +2.3    0        0               Closure
