@@ -60,8 +60,10 @@ eco-bench     Runs ``signoff run ... --only lock,design,bench,mutants,coverage``
               for frl_bank and then frl_top in the copy, on three cores,
               with reports in build/eco/signoff/LEVEL
 eco-frl_bank  Resynthesises the patched bank, lists the cones that
-              changed, patches a copy of the frozen routed bank and writes
-              its hand-off views, all in build/eco/build/frl_bank
+              changed, patches a copy of the frozen routed bank, runs the
+              frozen flow's repair stage on it (threshold swaps in place,
+              where a path misses) and writes its hand-off views, all in
+              build/eco/build/frl_bank
 eco-frl_top   Resynthesises the patched top, times the frozen routed top
               against the ECO bank's views and writes the top's hand-off
               views with the ECO bank's GDS, in build/eco/build/frl_top
@@ -112,6 +114,10 @@ cones          eco/changed_cones.py: both netlists are cut at every flop,
 eco            eco/bank_eco.tcl on the frozen database: checks that the
                cones it patches are exactly the changed ones, adds the new
                gates, routes the touched nets again and repairs antennas
+repair         flow/repair.tcl, the frozen flow's repair stage: setup, hold
+               and slew with the routed wires' extracted parasitics at SS and
+               FF, and threshold swaps in place on the cells of a missing
+               path, so that no cell moves and no wire changes
 final          flow/final.tcl: netlist, SPEF, SDC of both modes, DEF and GDS
 abstract       flow/abstract.tcl: LEF and the three Liberty views
 ============== =============================================================

@@ -61,7 +61,10 @@ eco-bench: eco-src
 # Physical ECO of the bank
 # The ECO starts from the frozen bank's routed and filled database, which
 # make abstract-frl_bank builds or finds up to date, and never writes there. Synthesis
-# runs in the patched copy exactly as the frozen flow runs it.
+# runs in the patched copy exactly as the frozen flow runs it. The frozen
+# flow's repair stage then reads the patched and routed bank's extracted
+# timing and swaps threshold flavours in place where a path misses, which
+# keeps every cell where it stands and every wire as routed.
 ECO_BANK := $(ECO_DIR)/build/frl_bank
 ECO_STAGE_ENV := env DESIGN=frl_bank BUILD=$(ECO_BANK) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) TMPDIR=/tmp
 ECO_OPENROAD := openroad -no_init -no_splash -exit -threads 4
@@ -86,10 +89,14 @@ eco-frl_bank: eco-src libs abstract-frl_bank
 	  --inputs $(ECO_BANK)/6_frozen.odb $(ECO_BANK)/changed_cones.txt eco/bank_eco.tcl flow/platform.tcl \
 	  --outputs $(ECO_BANK)/5_route.odb $(ECO_BANK)/eco_cells.txt \
 	  -- $(ECO_STAGE_ENV) $(ECO_OPENROAD) eco/bank_eco.tcl
+	@$(STAGE) --stamp $(ECO_BANK)/repair.stamp --log $(ECO_BANK)/repair.log \
+	  --inputs $(ECO_BANK)/5_route.odb flow/repair.tcl flow/platform.tcl $(call CONSTRAINTS,frl_bank) \
+	  --outputs $(ECO_BANK)/5_repair.odb \
+	  -- $(ECO_STAGE_ENV) CORNERS="ss ff" $(ECO_OPENROAD) flow/repair.tcl
 	@$(STAGE) --stamp $(ECO_BANK)/final.stamp --log $(ECO_BANK)/final.log \
-	  --inputs $(ECO_BANK)/5_route.odb flow/final.tcl flow/platform.tcl flow/layout_image.py $(call CONSTRAINTS,frl_bank) \
+	  --inputs $(ECO_BANK)/5_repair.odb flow/final.tcl flow/platform.tcl flow/layout_image.py $(call CONSTRAINTS,frl_bank) \
 	  --outputs $(ECO_VIEWS) \
-	  -- $(ECO_STAGE_ENV) ROUTED=5_route $(ECO_OPENROAD) flow/final.tcl
+	  -- $(ECO_STAGE_ENV) ROUTED=5_repair $(ECO_OPENROAD) flow/final.tcl
 	@$(STAGE) --stamp $(ECO_BANK)/abstract.stamp --log $(ECO_BANK)/abstract.log \
 	  --inputs $(ECO_BANK)/6_final.odb $(ECO_BANK)/frl_bank.spef flow/abstract.tcl flow/platform.tcl $(call CONSTRAINTS,frl_bank) \
 	  --outputs $(foreach file,lef ss.lib tt.lib ff.lib,$(ECO_BANK)/frl_bank.$(file)) \
