@@ -89,6 +89,9 @@ bench, ring reset    9605867 RTL bench                                          
 gatesim, ring reset  9605867 gatesim                                                   Bench and mutants
 bench, bucket writes c47a904 RTL bench                                                 Bench and mutants
 bench, end request   c47a904 RTL bench                                                 Bench and mutants
+bank, mended         1e4efe2 signoff   +12.3  0      +5.1    0        0      4,962    Closure
+bank ECO, first      1e4efe2 signoff   -5.1   -5.1   +5.0    0        0      4,964    Closure
+bank ECO, repair     cdb70f3 signoff   +5.0   0      +5.0    0        0      4,964    Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells
