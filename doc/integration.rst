@@ -226,10 +226,16 @@ their place, and their timing and power must then be checked again.
 Power and IR drop
 -----------------
 
-The top carries power on M8 and M9 straps of 1.6 um at 6.4 um pitch. Its
-supply pins are the M9 straps, and the chip's grid must connect to every one
-of them, since the analysis holds each at the ideal supply. The partitions
-take their supply through via stacks from M9 down to their M6 straps.
+The top carries power on M8 and M9 straps of 2 um at 6.4 um pitch. Its
+supply pins are the M9 straps, which take the chip's bumps directly. Each
+rail's bumps lie on a 50 um pitch, the rails interleaved by rows, VSS
+25 um north of VDD, 32 bumps of each rail with 16 um pads (the
+Crockett-FRL plan, section Power and IR, gives the map), and the chip must
+place its bumps there. The partitions take their supply through via stacks
+from M9 down to their M6 straps. The figures below are release 1.0's, whose
+top had 1.6 um straps and was analysed with every M9 strap held at the
+ideal supply, which leaves out the drop along M9 and the spread through M8
+from each bump. The top's analysis at its bumps has not been run yet.
 
 The specification allows a static drop of 3% on each rail. The drops of the
 two levels add, so the limit is shared out as 2.0% at the top and 1.0%
@@ -253,9 +259,18 @@ share.
 Sign-off status
 ---------------
 
-Every level is signed off for the frozen design and after the ECO:
-`signoff run --release` ends SIGNOFF PASS on each configuration, and
-signoff/pending is empty. The clean `make signoff` of release 1.0
+Release 1.0 is signed off at every level, for the frozen design and after
+the ECO. On main, the bank carries the mend of the ring bucket write (a
+write keeps the lane's tarpit flag and slot and can only clear the flag),
+and frl_bank and frl_bank_eco are laid out again and SIGNOFF PASS with
+--release: setup +12.3 ps and hold +5.1 ps in the bank, +5.0 ps and
++5.0 ps in the ECO bank. The top and the ECO top have not yet been laid out
+on that bank and on the widened top grid, so main is not signed off at the
+top level, and the views that the build of main gives for frl_top are not
+for hand-off. The rest of this section gives release 1.0.
+
+At release 1.0 `signoff run --release` ended SIGNOFF PASS on each
+configuration, and signoff/pending was empty. The clean `make signoff` of release 1.0
 (dc8007b, on a fresh clone with an empty build folder) rebuilt every
 level identically to the build of 2fa224b, on which the --release runs
 were made, and gave the same verdicts and figures:

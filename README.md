@@ -11,53 +11,48 @@ hierarchically in ASAP7 for 1.06 GHz at the slow corner: four placements of
 the bank partition (frl_bank), the ACK partition (frl_ack) and the top
 (frl_top).
 
-![frl_top after routing](runs/frl_top_route.png)
+![frl_top after routing, release 1.0](runs/frl_top_route.png)
 
-Every level is signed off: `signoff run --release` ends SIGNOFF PASS for
-frl_bank, frl_ack and frl_top and, after the tarpit window ECO, for
-frl_bank_eco and frl_top_eco (runs/release_*.txt), and signoff/pending is
-empty. The figures come from the clean `make signoff` of release 1.0 at
-dc8007b (runs/clean_release_1.0.txt), which rebuilt every level and the ECO
-identically to the build of 2fa224b that the release runs read:
+Release 1.0 (tag `release-1.0`, dc8007b) is signed off at every level,
+for the frozen design and after the tarpit window ECO (section Release 1.0).
+Since then the bank's RTL has been mended so that a host's bucket write can
+no longer leave a tarpit slot that no bucket holds, or give one slot to two
+buckets, and the top's M8 and M9 straps have been widened so that the top
+can meet its IR share when it is fed at its bumps. On main:
 
-- frl_bank: setup +3.7 ps at SS, hold +6.2 ps at FF (runs/signoff_frl_bank.txt).
-- frl_bank_eco, the tarpit window ECO made on the routed bank by `make
-  eco-frl_bank` (eco/README.rst), with the frozen layout's ports, pins,
-  outline and placement kept: setup +3.5 ps, hold +6.7 ps (runs/eco_bank.rst).
-- frl_ack: setup +14.7 ps, hold +10.1 ps (runs/signoff_frl_ack.txt), after
-  the fix stage's two rounds on the routed database (flow/fix.tcl).
-- frl_top: setup +10.7 ps, hold +2.3 ps (runs/signoff_frl_top.txt), rebuilt
-  on that ACK partition.
-- frl_top_eco, the top with the ECO bank in all four placements, its own
-  cells and wires kept: setup +10.7 ps, hold +2.3 ps
-  (runs/signoff_frl_top_eco.txt).
-
-The project's own checks pass on both builds: flat timing (setup +3.7 ps,
-hold +2.3 ps; ECO +3.5 ps and +2.3 ps), scan flush on every chain, the
-four-state reset simulation, the targets check and the latency check. That
-clean `make signoff` ended with exit status 0 after two sittings (the
-session's end stopped the first); as one run it takes about 7 hours.
-runs/closure.rst records each class of failure with its cause, its fix and
-the figures before and after.
+- frl_bank and frl_bank_eco are laid out again, and `signoff run --release`
+  ends SIGNOFF PASS for both (runs/release_frl_bank.txt,
+  runs/release_frl_bank_eco.txt). The bank has setup +12.3 ps at SS and
+  hold +5.1 ps at FF. The ECO bank has +5.0 ps and +5.0 ps, with 16 cells
+  added and none moved, after the frozen flow's repair stage swapped three
+  cells' threshold flavour in place (runs/closure.rst, "Bank rebuilt on the
+  tarpit slot mend, and its ECO").
+- frl_ack has the RTL and flow of release 1.0, and was not signed off again.
+- frl_top and frl_top_eco are not yet laid out on the mended bank and the
+  new grid, so main is **not signed off** at the top level, and the top's
+  IR drop fed at its bumps has not been run (Known misses).
 
 ## Targets and results
 
+A level rebuilt on main is given with main's runs, and every other figure is
+release 1.0's.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core at 943.4 ps, setup at SS | no violation | bank +3.7 ps (ECO +3.5 ps); ACK +14.7 ps; top +10.7 ps (ECO top +10.7 ps) | whole runs in the clean make signoff of release 1.0 at dc8007b |
-| Hold at FF | no violation | bank +6.2 ps (ECO +6.7 ps); ACK +10.1 ps; top +2.3 ps (ECO top +2.3 ps) | same runs |
+| clk_core at 943.4 ps, setup at SS | no violation | main: bank +12.3 ps (ECO +5.0 ps). Release 1.0: ACK +14.7 ps; top +10.7 ps (ECO top +10.7 ps); top not run on main | main: `signoff run --release` of frl_bank at 1e4efe2 and of frl_bank_eco at cdb70f3. Release 1.0: whole runs in its clean make signoff at dc8007b |
+| Hold at FF | no violation | main: bank +5.1 ps (ECO +5.0 ps). Release 1.0: ACK +10.1 ps; top +2.3 ps (ECO top +2.3 ps) | same runs |
 | ACK hold buffers | fewer than 2,000 | 1,626 inserted in all: 1,405 after the tree, 149 at global route, 63 on the guides and 9 in the fix stage (11,400 in the first pass) | stage logs of the clean make signoff at dc8007b |
 | ACK detailed route | converges, no cap on passes | at the frozen outline 0 violations after 3 h 35 min on 12 threads (24,471 after the first pass) | clean make signoff of release 1.0 at dc8007b |
-| Flat timing, both levels, extracted parasitics | no violation | setup +3.7 ps at SS func, hold +2.3 ps at FF func (ECO build +3.5 ps and +2.3 ps) | scripts/flat_timing.py in the clean make signoff of release 1.0 at dc8007b (runs/clean_release_1.0.txt) |
+| Flat timing, both levels, extracted parasitics | no violation | release 1.0: setup +3.7 ps at SS func, hold +2.3 ps at FF func (ECO build +3.5 ps and +2.3 ps); not run on main, whose top is not rebuilt | scripts/flat_timing.py in the clean make signoff of release 1.0 at dc8007b (runs/clean_release_1.0.txt) |
 | Descriptors per 1,000 cycles | at least 1000 | 1000 | bench workload in the whole runs of the clean make signoff at dc8007b |
-| Descriptor-to-verdict latency | at most 16 cycles without contention | 14 for all 500 descriptors of pass, drop and tarpit traffic; behind forced lane cycles at most 17 (Known misses) | scripts/latency.py in the clean make signoff at dc8007b; bench tarpit_slots run at 60d06e1 |
+| Descriptor-to-verdict latency | at most 16 cycles without contention | 14 for all 500 descriptors of pass, drop and tarpit traffic; behind forced lane cycles at most 17 (Known misses) | scripts/latency.py on the RTL of cc9d29d; bench tarpit_slots run in the bank's release run at 1e4efe2 |
 | ACK lane interval | at most 8 cycles | 8.0 (one lane) | same runs |
-| Coverage, lines and branches | at least 90% | 100% and 100% at every level: no point uncovered, and the bank arbiter's unreachable counter saturation points left out with their reasons (runs/clean_release_1.0.txt lists the checks; signoff's notes give the reasons) | whole runs in the clean make signoff at dc8007b |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | bank 29 and 19, ACK 30 and 18, top 30 and 19 (26 and 16, 30 and 17, 28 and 18 in the clean make signoff) | `signoff run --only lock,design,bench,mutants,coverage` at 60d06e1 and, for the top, 9605867 (runs/bench_mutants.rst) |
-| Scan flush, every chain of the routed netlists | all pass | 4 bank, 4 ACK and 22 top chains pass, and the ECO bank's 4 and the ECO top's 22 | scripts/scan_flush.py in the clean make signoff at dc8007b |
-| No control output unknown after reset | none | none of 14, on the frozen and the patched RTL | scripts/reset_x_sim.py in the clean make signoff at dc8007b |
-| Static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.80%, ACK 0.29%, top 0.98%; bank and top added 1.78% (VDD) and 1.54% (VSS) | whole runs and scripts/check_targets.py in the clean make signoff at dc8007b |
-| DRC and LVS | clean | bank, bank ECO, ACK, top and ECO top clean | whole runs above |
+| Coverage, lines and branches | at least 90% | 100% and 100% at the bank (main), the top (main's bench and RTL) and the ACK partition (release 1.0): no point uncovered, and the bank arbiter's unreachable counter saturation points left out with their reasons | bank: `signoff run --release` at 1e4efe2; top: the bench of c47a904 on the RTL of 2cd004d (runs/bench_mutants.rst); ACK: clean make signoff at dc8007b |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | main: bank 29 and 18 (ECO bank 29 and 18), top 30 and 19; ACK 30 and 18 at 60d06e1 | bank and ECO bank: the release runs above; top: runs/bench_mutants.rst; ACK: `signoff run --only lock,design,bench,mutants,coverage` at 60d06e1 |
+| Scan flush, every chain of the routed netlists | all pass | main: the bank's 4 chains and the ECO bank's 4 pass. Release 1.0: 4 ACK and 22 top chains, and the ECO top's 22 | main: scripts/scan_flush.py on the builds of cc9d29d; release 1.0: its clean make signoff at dc8007b |
+| No control output unknown after reset | none | none of 14, on main's RTL and on the patched RTL | scripts/reset_x_sim.py on the RTL of cc9d29d |
+| Static IR drop | 1.0% a partition, 2.0% top, 3% in all | main: bank 0.80% (ECO bank 0.80%); top fed at its bumps not run (Known misses). Release 1.0: ACK 0.29%, top 0.98% with every M9 strap held at the supply | main: the release runs above; release 1.0: whole runs and scripts/check_targets.py in its clean make signoff at dc8007b |
+| DRC and LVS | clean | main: bank and ECO bank clean. Release 1.0: ACK, top and ECO top clean | runs above |
 | Die and partitions | die 77,530 um2, bank 9,237 um2, ACK 17,425 um2 | die 77,529 um2; bank 9,236.8 um2; ACK 17,425 um2 (goals pass) | whole runs in the clean make signoff at dc8007b |
 
 ## Release 1.0
@@ -68,11 +63,15 @@ which rebuilt every stage identically to the build of 2fa224b on which
 the release runs below were made; dc8007b holds that build's flow
 unchanged.
 
-- Signed off, `signoff run --release` SIGNOFF PASS: frl_bank
-  (runs/release_frl_bank.txt), frl_ack (runs/release_frl_ack.txt),
-  frl_top (runs/release_frl_top.txt) for the frozen design; frl_bank_eco
-  (runs/release_frl_bank_eco.txt) and frl_top_eco
-  (runs/release_frl_top_eco.txt) after the tarpit window ECO.
+- Signed off, `signoff run --release` SIGNOFF PASS: frl_bank, frl_ack and
+  frl_top for the frozen design, frl_bank_eco and frl_top_eco after the
+  tarpit window ECO (runs/release_*.txt as the tag holds them; main has
+  the bank's and the ECO bank's runs of the mended bank under the same
+  names).
+- Bank setup +3.7 ps and hold +6.2 ps (ECO bank +3.5 ps and +6.7 ps).
+  Flat timing setup +3.7 ps and hold +2.3 ps (ECO build +3.5 ps and
+  +2.3 ps). IR drop of a bank and the top added, 1.78% on VDD and 1.54%
+  on VSS, with every M9 strap of the top held at the supply.
 - The project's own checks pass on the frozen and the ECO build: flat
   timing, scan flush, the four-state reset simulation, the targets check
   and the latency check.
@@ -80,8 +79,9 @@ unchanged.
   fresh clone with an empty build folder) ended with exit status 0:
   SIGNOFF PASS for frl_bank, frl_ack, frl_top, frl_bank_eco and
   frl_top_eco, and every check of the project's own passing on both
-  builds, with the figures above. signoff/pending is empty.
-- Open: the top's thin hold (Known misses). signoff's lock check read not
+  builds, with the figures given here and in the targets table.
+  signoff/pending was empty.
+- Open at the release: the top's thin hold (+2.3 ps at FF). signoff's lock check read not
   applicable in the clean clone, which has no copy of the specification's
   lock beside it; the build of record's runs, on the same limits files,
   passed it.
@@ -99,6 +99,24 @@ unchanged.
 
 ## Known misses
 
+- frl_top and frl_top_eco have not been laid out on the mended bank and the
+  widened top grid, so main is not signed off at the top level. Still to
+  run: the top from its floorplan on the bank's and the ACK partition's
+  views, `make bumps` to write signoff/frl_top_bumps.toml from the top's
+  floorplan (the M9 points under each bump's pad) and its include in both
+  top configurations, the ECO top, the release runs of frl_top and
+  frl_top_eco, flat timing, scan flush and the target check on both
+  builds, and then one clean `make signoff`.
+- The top's IR drop fed at its bumps has not been run. A model of the two
+  strap layers alone (scripts/grid_estimate.py) gives 0.93% on VDD and
+  0.98% on VSS with the 2 um straps, against 1.17% and up to 1.70% with
+  the 1.6 um straps of release 1.0. The via stacks and the top's own rails
+  come on top of that (0.98% of VDD in release 1.0's run, which held every
+  M9 strap at the supply), so the top's 2.0% share is met only if the sum
+  stays under it. The release 1.0 figure of 0.98% leaves out the drop
+  along M9 and the spread through M8 from each bump.
+- The bank's hold at FF is +5.1 ps alone (+6.2 ps in release 1.0). Flat
+  timing has read a partition's hold 4 to 6 ps worse than its own run.
 - One `make signoff` from a clean checkout with an empty build folder takes
   about 7 hours, of which the ACK partition's detailed route is 3.5 to 4.5
   hours on 12 threads (its wire per area is 2.2 times the bank's, set by
@@ -111,9 +129,11 @@ unchanged.
   10 ps input hold margin of the top's repairs (flow/top_hold.tcl) covers
   the 7 ps by which flat timing reads the top's inputs tighter, with little
   to spare.
-- Five mutants survive the bench (runs/bench_mutants.rst, "Survivors"):
+- Six mutants survive the bench (runs/bench_mutants.rst, "Survivors"):
   in the bank the tarpit macro's enable and the RST term of the
-  retransmission test, whose effects no output of the top shows; in the
+  retransmission test, whose effects no output of the top shows, and the
+  end request's bucket compare, which no input sequence reaches because an
+  end takes the tarpit unit before any new flow can take the slot; in the
   ACK partition an IPv4 fold step that is redundant and a term of the job
   timeout whose effect the specification's timeout window allows; at the
   top bank0's byte alignment, redundant in the assembled top.
@@ -138,10 +158,16 @@ unchanged.
 
 ## RTL freeze
 
-The RTL is frozen at commit 32bb7df, the last commit that changed rtl/ (it
-qualifies ack_last by ack_valid, after the four-state reset simulation found
-ack_last unknown after reset). From here on an RTL change needs a reason from
-a report, a review finding or a failing test, named in its commit message.
+The RTL was frozen at commit 32bb7df for release 1.0 (it qualifies
+ack_last by ack_valid, after the four-state reset simulation found ack_last
+unknown after reset). After the release it changed once, in the bank
+(46061b3, 27eaf7f and 44e00a1), for two failing cases that the tarpit_slots
+run now holds: a host's bucket write that cleared a tarpitted bucket's flag
+left its slot out of the free map for good, and a write of an old copy of
+an entry gave a bucket a slot that another bucket held, whose ACKs then
+carried the other connection's numbers. An RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit message or
+its run record.
 
 ## Flow
 
@@ -170,6 +196,11 @@ stage whose inputs are unchanged in content is skipped.
 | fix (ACK partition) | 5_fix.odb | on the routed database, in two rounds, each on the extraction of the database before it and each with its own detailed route: (1) slow clock leaves split onto copies of their driver, and one BUFx6f or BUFx12f on each net with a pin over 290 ps at SS, halfway to its loads; (2) the same on nets still over, then setup and hold repair with 10 ps margins. Non-default rules taken off, only new and resized cells placed, their nets and their neighbours' routed again, each session a process of its own (the route restarted in a new one after DRT-1231) |
 | final | 6_final.* | fill, DEF and GDS (KLayout, from the DEF written before extraction), netlist, SPEF (the kit's extraction rules), SDC of both modes, layout picture |
 | abstract | NAME.lef, NAME.{ss,tt,ff}.lib | the level's LEF and a Liberty view a corner, each corner in a session of its own, from the routed level with its SPEF |
+
+The top's ir check is fed at the bumps: `make bumps` writes
+signoff/frl_top_bumps.toml, the points on each rail's M9 straps under each
+bump's pad, from the top's floorplan (flow/bumps.tcl), and `make
+bumps-check` fails when the committed file is not what the floorplan gives.
 
 The hand-off views of a level are build/NAME/6_final.gds, 6_final.v,
 NAME.spef, 6_final.func.sdc, 6_final.shift.sdc, NAME.lef and
