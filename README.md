@@ -151,8 +151,10 @@ unchanged.
   router block of eco/bank_eco.tcl, flow/route.tcl and flow/fix.tcl, the
   legalisation block of flow/fix.tcl and eco/bank_eco.tcl (and the timing
   summary of flow/fix.tcl and repair.tcl), the tree net search of
-  flow/top_clock.tcl and flow/cts.tcl, and the clock and reset block of the
-  latency bench and the main bench. Sharing the flow's blocks through
+  flow/top_clock.tcl and flow/cts.tcl, the clock and reset block of the
+  latency bench and the main bench, and the bucket and profile writers of
+  the generator's configuration and its steps after a core reset
+  (model/generate.py), which differ in how they track register values. Sharing the flow's blocks through
   flow/platform.tcl reruns every stage of every level, so it waits for a
   round that rebuilds them anyway.
 
