@@ -167,16 +167,16 @@ Check                               frl_bank                  frl_top
 =================================== ========================= =========================
 Patched bench on patched RTL        16 of 16, BENCH PASS in   16 of 16, BENCH PASS in
                                     all 12 runs               all 12 runs
-Patched bench on frozen RTL         fails, 8 of 12 runs       fails, 8 of 12 runs
-Frozen bench on frozen RTL          16 of 16                  16 of 16
-Coverage, lines and branches        100% (575), 100% (253)    100% (955), 100% (412)
-Mutants, all and control            29 of 30, 19 of 20        28 of 30, 19 of 20
-Simulation time of the 12 runs      12.9 s                    12.9 s
+Coverage, lines and branches        100% (593), 100% (266)    100% (973), 100% (425)
+Mutants, all and control            29 of 30, 18 of 20        30 of 30, 19 of 20
 =================================== ========================= =========================
 
-The last three rows are from ``make eco-bench`` on commit 60d06e1, whose
-bench has the checks that the record Bench and mutants describes. The rows
-above them are from the release.
+The bank's column is its `signoff run --release` of frl_bank_eco at
+cdb70f3 (runs/release_frl_bank_eco.txt), and the top's is ``make eco-bench
+ECO_LEVELS=frl_top`` at a64677c. Both are on the RTL that carries the
+mended bucket write. The release 1.0 build also ran the patched bench on the
+frozen RTL, where it fails as described below, and the frozen bench on the
+frozen RTL, which passes.
 
 On the frozen RTL, the tarpit_slots, reset_core, reset_ring, backpressure,
 headers, ring_busy, mixed and workload runs fail on ACK windows. With the
@@ -184,10 +184,9 @@ frozen case files (``+cases``), the tarpit_slots run fails on the directed
 checks alone, from the first halved window on.
 
 The draw put no mutant in the changed lines. The survivors are the frozen
-design's (the tarpit macro's enable and the RST term of the retransmission
-test in the bank, and at the top bank2's crossing's cancelled flag, one
-synchroniser stage and bank0's byte alignment), which the record Bench and
-mutants explains. We therefore ran four mutants of the new window by hand. Every one fails the bench:
+design's (the tarpit macro's enable, the RST term of the retransmission test
+and the end request's bucket compare in the bank, and bank0's byte alignment
+at the top), which the record Bench and mutants explains. We therefore ran four mutants of the new window by hand. Every one fails the bench:
 
 ============================= ===============================================
 Mutant of retransmit_window   Runs that fail
