@@ -48,7 +48,7 @@ release 1.0's.
 | Descriptor-to-verdict latency | at most 16 cycles without contention | 14 for all 500 descriptors of pass, drop and tarpit traffic; behind forced lane cycles at most 17 (Known misses) | scripts/latency.py on the RTL of cc9d29d; bench tarpit_slots run in the bank's release run at 1e4efe2 |
 | ACK lane interval | at most 8 cycles | 8.0 (one lane) | same runs |
 | Coverage, lines and branches | at least 90% | 100% and 100% at the bank (main), the top (main's bench and RTL) and the ACK partition (release 1.0): no point uncovered, and the bank arbiter's unreachable counter saturation points left out with their reasons | bank: `signoff run --release` at 1e4efe2; top: the bench of c47a904 on the RTL of 2cd004d (runs/bench_mutants.rst); ACK: clean make signoff at dc8007b |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | main: bank 29 and 18 (ECO bank 29 and 18), top 30 and 19; ACK 30 and 18 at 60d06e1 | bank and ECO bank: the release runs above; top: runs/bench_mutants.rst; ACK: `signoff run --only lock,design,bench,mutants,coverage` at 60d06e1 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | main: bank 29 and 18 (ECO bank 29 and 18), ACK 30 and 18, top 30 and 19 (ECO top 30 and 19) | bank and ECO bank: the release runs above; ACK: `make bench-frl_ack` at a64677c; top: runs/bench_mutants.rst; ECO top: `make eco-bench` at a64677c |
 | Scan flush, every chain of the routed netlists | all pass | main: the bank's 4 chains and the ECO bank's 4 pass. Release 1.0: 4 ACK and 22 top chains, and the ECO top's 22 | main: scripts/scan_flush.py on the builds of cc9d29d; release 1.0: its clean make signoff at dc8007b |
 | No control output unknown after reset | none | none of 14, on main's RTL and on the patched RTL | scripts/reset_x_sim.py on the RTL of cc9d29d |
 | Static IR drop | 1.0% a partition, 2.0% top, 3% in all | main: bank 0.80% (ECO bank 0.80%); top fed at its bumps not run (Known misses). Release 1.0: ACK 0.29%, top 0.98% with every M9 strap held at the supply | main: the release runs above; release 1.0: whole runs and scripts/check_targets.py in its clean make signoff at dc8007b |
