@@ -203,7 +203,7 @@ signoff_run = mkdir -p build/signoff; signoff run -j $(SIGNOFF_THREADS) $(SIGNOF
 signoff-frl_bank signoff-frl_ack: signoff-%: final-% abstract-%
 	$(call signoff_run,$*)
 
-signoff-frl_top: final-frl_top signoff-frl_bank signoff-frl_ack
+signoff-frl_top: final-frl_top signoff-frl_bank signoff-frl_ack bumps-check
 	$(call signoff_run,frl_top)
 
 # Bump feed points

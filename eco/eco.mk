@@ -152,7 +152,7 @@ signoff-eco: signoff-frl_bank_eco signoff-frl_top_eco
 signoff-frl_bank_eco: eco-src eco-frl_bank
 	$(call signoff_run,frl_bank_eco)
 
-signoff-frl_top_eco: eco-frl_top signoff-frl_bank_eco signoff-frl_ack
+signoff-frl_top_eco: eco-frl_top signoff-frl_bank_eco signoff-frl_ack bumps-check
 	$(call signoff_run,frl_top_eco)
 
 # The project's own checks on the ECO build: scan flush of the ECO bank and
