@@ -1,5 +1,5 @@
 # Sign-off of the top level
-include = ["signoff/frl_top.limits.toml", "signoff/frl_top_common.toml"]
+include = ["signoff/frl_top.limits.toml", "signoff/frl_top_common.toml", "signoff/frl_top_bumps.toml"]
 design = "designs/frl_top.json"
 
 [files]

@@ -3,7 +3,7 @@
 # writes to build/eco/src, and all four bank placements hold the ECO bank.
 # The ACK partition is unchanged and keeps its frozen views. The rest is
 # the frozen top's configuration.
-include = ["signoff/frl_top.limits.toml", "signoff/frl_top_common.toml"]
+include = ["signoff/frl_top.limits.toml", "signoff/frl_top_common.toml", "signoff/frl_top_bumps.toml"]
 design = "eco/frl_top.json"
 
 [files]

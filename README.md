@@ -100,13 +100,13 @@ unchanged.
 ## Known misses
 
 - frl_top and frl_top_eco have not been laid out on the mended bank and the
-  widened top grid, so main is not signed off at the top level. Still to
-  run: the top from its floorplan on the bank's and the ACK partition's
-  views, `make bumps` to write signoff/frl_top_bumps.toml from the top's
-  floorplan (the M9 points under each bump's pad) and its include in both
-  top configurations, the ECO top, the release runs of frl_top and
-  frl_top_eco, flat timing, scan flush and the target check on both
-  builds, and then one clean `make signoff`.
+  widened top grid, so main is not signed off at the top level. The top's
+  floorplan is built on the bank's and the ACK partition's views, and
+  signoff/frl_top_bumps.toml (the M9 points under each bump's pad, 380 for
+  VDD and 420 for VSS) is written from it and included in both top
+  configurations. Still to run: the top's placement to its views, the ECO
+  top, the release runs of frl_top and frl_top_eco, flat timing, scan flush
+  and the target check on both builds, and then one clean `make signoff`.
 - The top's IR drop fed at its bumps has not been run. A model of the two
   strap layers alone (scripts/grid_estimate.py) gives 0.93% on VDD and
   0.98% on VSS with the 2 um straps, against 1.17% and up to 1.70% with
