@@ -17,13 +17,13 @@ STAGE := $(PYTHON) scripts/stage.py
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 stage_env = env DESIGN=$(1) BUILD=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) TMPDIR=/tmp
 
-.PHONY: test lint libs check-frl_bank $(foreach level,$(LEVELS),synth-$(level) synth-timing-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) repair-$(level) final-$(level) bench-$(level) early-$(level) abstract-$(level)) fix-frl_ack
+.PHONY: test lint libs tarpit-assertion check-frl_bank $(foreach level,$(LEVELS),synth-$(level) synth-timing-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) repair-$(level) final-$(level) bench-$(level) early-$(level) abstract-$(level)) fix-frl_ack
 .DELETE_ON_ERROR:
 
 # Continuous integration
 # The three bench checks build the same bench, so they run side by side
 # under make -j with the flow of the bank.
-test: lint bench-frl_bank bench-frl_ack bench-frl_top early-frl_bank early-frl_ack early-frl_top check-frl_bank reset-x latency check-targets-case
+test: lint bench-frl_bank bench-frl_ack bench-frl_top early-frl_bank early-frl_ack early-frl_top check-frl_bank reset-x latency check-targets-case tarpit-assertion
 
 # RTL lint
 # The kit's flop and clock gate models stand in for the cells that the RTL
@@ -38,6 +38,31 @@ lint:
 	  verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module $$level \
 	    build/lint.vlt rtl/*.sv macros/*.v -v $(CELL_MODELS) || exit 1; \
 	done
+
+# The tarpit unit's end request assertion, on its own: one end request
+# while the unit is busy must run to the end, a second one while the first
+# waits must stop the run, and neither may be judged before the first core
+# reset, with the registers started at all ones and at random.
+TARPIT_HARNESS := tests/cases/tarpit_end_overrun/harness.sv
+tarpit_harness = verilator --binary --timing --assert -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+  --top-module harness -Mdir build/tarpit_assertion/$(1) $(2) $(TARPIT_HARNESS) rtl/frl_tarpit_unit.sv \
+  rtl/frl_clock_gate.sv -v $(CELL_MODELS) > build/tarpit_assertion/$(1).build.log 2>&1
+
+tarpit-assertion:
+	rm -rf build/tarpit_assertion
+	mkdir -p build/tarpit_assertion
+	$(call tarpit_harness,one,)
+	$(call tarpit_harness,overrun,-DOVERRUN)
+	for reset in 1 2; do \
+	  build/tarpit_assertion/one/Vharness +verilator+rand+reset+$$reset +verilator+seed+5 > build/tarpit_assertion/one.$$reset.log 2>&1 \
+	    && grep -q "harness: end of run" build/tarpit_assertion/one.$$reset.log \
+	    || { echo "tarpit-assertion: one end request did not run cleanly (reset $$reset)"; cat build/tarpit_assertion/one.$$reset.log; exit 1; }; \
+	  if build/tarpit_assertion/overrun/Vharness +verilator+rand+reset+$$reset +verilator+seed+5 > build/tarpit_assertion/overrun.$$reset.log 2>&1; then \
+	    echo "tarpit-assertion: a second end request while one waits was not caught (reset $$reset)"; exit 1; fi; \
+	  grep -q "Assertion failed in harness.u_unit" build/tarpit_assertion/overrun.$$reset.log \
+	    || { echo "tarpit-assertion: the overrun run failed for another reason (reset $$reset)"; cat build/tarpit_assertion/overrun.$$reset.log; exit 1; }; \
+	done
+	echo "tarpit-assertion: passed"
 
 # Liberty
 # Yosys's ABC reads no compressed Liberty, so the slow corner is unpacked once.
