@@ -95,7 +95,7 @@ PHYSICAL_INPUTS := flow/platform.tcl flow/scan.tcl flow/clock_gates.tcl
 # times the top must run again when a partition's timing view changes, even
 # where the floorplan comes out the same.
 PARTITION_VIEWS := $(foreach partition,frl_bank frl_ack,$(foreach file,lef ss.lib tt.lib ff.lib,build/$(partition)/$(partition).$(file)))
-TOP_INPUTS := flow/top_pdn.tcl flow/top_clock.tcl $(PARTITION_VIEWS)
+TOP_INPUTS := flow/top_pdn.tcl flow/top_straps.tcl flow/top_clock.tcl $(PARTITION_VIEWS)
 level_inputs = $(if $(filter frl_top,$(1)),$(TOP_INPUTS))
 CONSTRAINTS = constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/frl_common.sdc constraints/frl_async.sdc
 ABSTRACTS := $(foreach partition,frl_bank frl_ack,build/$(partition)/$(partition).lef build/$(partition)/$(partition).ss.lib)

@@ -63,6 +63,9 @@ if {$design eq "frl_top"} {
 }
 
 pdngen
+if {$design eq "frl_top"} {
+  source [file join $flow_dir top_straps.tcl]
+}
 
 # The grid must reach the pins and every macro. Cells are checked once
 # they are legally placed
