@@ -40,9 +40,9 @@ lint:
 	done
 
 # The tarpit unit's end request assertion, on its own: one end request
-# while the unit is busy must run to the end, a second one while the first
-# waits must stop the run, and neither may be judged before the first core
-# reset, with the registers started at all ones and at random.
+# while the unit is busy must run to the end, and a second one while the
+# first waits must stop the run, with the registers started at all ones and
+# at random.
 TARPIT_HARNESS := tests/cases/tarpit_end_overrun/harness.sv
 tarpit_harness = verilator --binary --timing --assert -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
   --top-module harness -Mdir build/tarpit_assertion/$(1) $(2) $(TARPIT_HARNESS) rtl/frl_tarpit_unit.sv \

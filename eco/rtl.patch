@@ -1,8 +1,8 @@
 diff --git a/rtl/frl_tarpit_unit.sv b/rtl/frl_tarpit_unit.sv
-index ccdfb72..0ca10b7 100644
+index c8c6d58..fe7b7f0 100644
 --- a/rtl/frl_tarpit_unit.sv
 +++ b/rtl/frl_tarpit_unit.sv
-@@ -298,9 +298,11 @@ module frl_tarpit_unit (
+@@ -282,9 +282,11 @@ module frl_tarpit_unit (
    assign stored_age = memory_read_data[BUCKET-1:AGE];
  
    // Window after a retransmission

@@ -161,26 +161,10 @@ module frl_tarpit_unit (
   end
 
   // Checked from the first core reset on, since the state before it is
-  // unknown. reset_seen starts at 0 whatever value the simulator gives the
-  // registers. Synthesis ignores assertions, and sees neither the flag nor
-  // the failure action, so that the netlist does not depend on them.
-`ifndef SYNTHESIS
-  bit reset_seen;
-  initial reset_seen = 1'b0;
-  always @(posedge clock) begin
-    if (core_reset) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
+  // unknown
   always @(posedge clock) begin
     if (!core_reset) begin
-      assert (!(end_request && end_waiting))
-`ifndef SYNTHESIS
-        else if (reset_seen) $error("end request while another waits")
-`endif
-        ;
+      assert (!(end_request && end_waiting));
     end
   end
 

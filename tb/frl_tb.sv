@@ -152,6 +152,10 @@ module frl_tb;
     .ack_last   (ack_last)
   );
 
+  // The design's assertions are judged from the first core reset on, since
+  // before it the registers hold whatever the simulator gave them
+  initial $assertoff;
+
   // Clocks
   real period_ns = 0.9434;
 
@@ -1474,6 +1478,7 @@ module frl_tb;
     rst_core_n <= 0;
     rst_ring_n <= 0;
     repeat (6) @(posedge clk_ring);
+    $asserton;
     checking = 1;
     u_ring.checking = 1;
     u_ack.checking = 1;

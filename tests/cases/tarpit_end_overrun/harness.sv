@@ -3,10 +3,10 @@
 // Packets hold the unit busy, so an end request waits in its register. With
 // OVERRUN defined, a second end request comes while the first waits, which
 // the arbiter never allows: the unit's assertion must stop the run. Without
-// it, one end request comes, and the run must end with $finish. Before the
-// first core reset, end requests come while the registers hold whatever the
-// simulator gave them (+verilator+rand+reset), which the assertion must not
-// judge.
+// it, one end request comes, and the run must end with $finish. As in the
+// top-level testbench, assertions are off until the first core reset, while
+// end requests come with the registers at whatever the simulator gave them
+// (+verilator+rand+reset).
 
 `timescale 1ns/1ps
 
@@ -55,12 +55,15 @@ module harness;
   );
 
   initial begin
+    $assertoff;
+
     // Before the first core reset: end requests on consecutive edges
     end_request = 1'b1;
     repeat (3) @(negedge clock);
     end_request = 1'b0;
     core_reset = 1'b1;
     repeat (4) @(negedge clock);
+    $asserton;
     core_reset = 1'b0;
     start = 1'b1;
     repeat (2) @(negedge clock);
