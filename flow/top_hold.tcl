@@ -11,8 +11,11 @@
 # global route (runs/closure.rst). So the top's repairs see the minimum
 # input delay of each data input lowered by top_input_hold_ps, and only the
 # paths from those ports get the margin. Sign-off and flat timing read the
-# constraints as they are written.
-set top_input_hold_ps 10.0
+# constraints as they are written. At 10 ps the top on the mended bank
+# kept +1.6 ps after routing by the repair stage's extraction and read
+# -3.5 ps in its whole run (ack_ready to ack_valid_reg at FF), so the
+# margin is 20 ps.
+set top_input_hold_ps 20.0
 
 # The same margin put two HB4xp67 on each of 33 hdr_data inputs in the
 # tree stage: the inputs fork to a spare register, which needed the delay,
