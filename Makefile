@@ -249,7 +249,7 @@ bumps-check: floorplan-frl_top
 # The project's own checks: each runs on the design, and each is seen to fail
 # on its bad case, whose misses must match the case's expected lines.
 .PHONY: scan-flush scan-flush-broken reset-x latency flat-timing flat-timing-case check-targets check-targets-case
-checks: scan-flush scan-flush-broken reset-x latency flat-timing flat-timing-case check-targets check-targets-case
+checks: scan-flush scan-flush-broken reset-x latency flat-timing flat-timing-case check-targets check-targets-case tarpit-assertion
 
 # expect_misses OUTPUT, EXPECTED: every MISS line of EXPECTED starts a line of OUTPUT
 expect_misses = grep '^MISS' $(2) | while read -r line; do \

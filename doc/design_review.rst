@@ -38,8 +38,11 @@ R6   Slots were freed only past the retry       medium   An age per slot, cleare
                                                          and a SYN starts a fresh entry.
 R7   26 macros at 4 mW fed at one point a bump  high     Each rail's bumps on their own 50 um pitch,    signoff ir at each level and the IR
      on a shared grid dropped about 2.3% at the          fed as the points on its M9 straps under the   split script
-     top alone against a 2% share.                       16 um pad. The split is 1.0% in a partition
-                                                         and 2.0% at the top.
+     top alone against a 2% share.                       16 um pad, M8 bands joining the M9 straps
+                                                         over the partitions, and an M7 tap to the
+                                                         middle of each partition supply pin. The
+                                                         split is 1.0% in a partition and 2.0% at the
+                                                         top.
 R8   A core reset after the core side           medium   Both ends of every crossing are cleared by     reset_core, reset_ring
      acknowledged a read returned zero data as           either reset, the crossing stays closed until
      good; a ring reset alone left a toggle              both sides are out of reset, and an access

@@ -232,29 +232,31 @@ rail's bumps lie on a 50 um pitch, the rails interleaved by rows, VSS
 25 um north of VDD, 32 bumps of each rail with 16 um pads (the
 Crockett-FRL plan, section Power and IR, gives the map), and the chip must
 place its bumps there. The partitions take their supply through via stacks
-from M9 down to their M6 straps. The figures below are release 1.0's, whose
-top had 1.6 um straps and was analysed with every M9 strap held at the
-ideal supply, which leaves out the drop along M9 and the spread through M8
-from each bump. The top's analysis at its bumps has not been run yet.
+from M9 down to their M6 straps. Over the partitions, M8 bands between the
+partitions' pin pairs join the M9 straps, and an M7 tap joins the middle of
+each partition supply pin to a band. The chip must keep M8 and M9 over the
+block free of its own wires.
 
 The specification allows a static drop of 3% on each rail. The drops of the
 two levels add, so the limit is shared out as 2.0% at the top and 1.0%
 inside each partition. The analysis assumes 4 mW for every memory macro,
 because the models carry no power, so every figure below is an estimate.
+The top's figures come from its ir check fed at the bump points, each bump
+as the points on its rail's M9 straps under its pad.
 
 ========= ============ ============ ============================ =========================
 Level     VDD          VSS          Worst at                     Run
 ========= ============ ============ ============================ =========================
-frl_bank  0.79%        0.80%        u_profile.u_macro            clean make signoff of
-                                                                 release 1.0, dc8007b
-frl_ack   0.29%        0.25%        see the run's ir report      same run
-frl_top   0.98%        0.74%        see the run's ir report      same run
+frl_bank  0.79%        0.80%        u_profile.u_macro            whole run of the bank on
+                                                                 main's build (1e4efe2)
+frl_ack   0.29%        0.25%        see the run's ir report      --release at cdf6528
+frl_top   1.87%        1.58%        middle of u_bank0's and      whole run at cdf6528
+                                    u_bank3's supply pins
 ========= ============ ============ ============================ =========================
 
-The worst drops of a bank and of the top, added, come to an estimated 1.78%
-on VDD and 1.54% on VSS (scripts/check_targets.py in the clean make
-signoff of release 1.0), inside the 3%, and each level is inside its
-share.
+The worst drops of a bank and of the top, added, come to an estimated 2.67%
+on VDD and 2.37% on VSS (scripts/check_targets.py on the same runs), inside
+the 3%, and each level is inside its share.
 
 Sign-off status
 ---------------
@@ -264,10 +266,14 @@ the ECO. On main, the bank carries the mend of the ring bucket write (a
 write keeps the lane's tarpit flag and slot and can only clear the flag),
 and frl_bank and frl_bank_eco are laid out again and SIGNOFF PASS with
 --release: setup +12.3 ps and hold +5.1 ps in the bank, +5.0 ps and
-+5.0 ps in the ECO bank. The top and the ECO top have not yet been laid out
-on that bank and on the widened top grid, so main is not signed off at the
-top level, and the views that the build of main gives for frl_top are not
-for hand-off. The rest of this section gives release 1.0.
++5.0 ps in the ECO bank. frl_ack is SIGNOFF PASS with --release at cdf6528.
+The top and the ECO top are laid out on that bank with the grid above, and
+every check of their whole runs passes but one: hold at FF misses by 3.4 ps
+on two port registers behind ack_ready (ack_valid_reg and
+u_egress_output.spare_valid_reg), which signoff/pending lists. So main is
+not signed off at the top level, and the views that the build of main gives
+for frl_top are not for hand-off. The rest of this section gives release
+1.0.
 
 At release 1.0 `signoff run --release` ended SIGNOFF PASS on each
 configuration, and signoff/pending was empty. The clean `make signoff` of release 1.0

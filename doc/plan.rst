@@ -450,9 +450,21 @@ Power and IR
 
 Partitions put their grid on M1 and M2 rails under M5 and M6 straps at
 4.32 um pitch, so every macro has straps of both supplies over it, and their
-supply pins are the M6 straps. The top carries power on M8 and M9 straps of
-2 um, the widest that the deck allows, at 6.4 um pitch, and drops via stacks
-through M7 onto the partitions' M6 pins. M7 carries signals only.
+supply pins are the M6 straps, a VSS and a VDD strap 0.096 um apart in every
+4.32 um. The top carries power on M8 and M9 straps of 2 um, the widest that
+the deck allows, at 6.4 um pitch, and drops via stacks from every M9 strap
+through M7 onto the partitions' M6 pins. Apart from the taps below, M7
+carries signals only.
+
+Over a partition the stacks pass through M8, so the grid generator leaves
+the top's M8 straps out there. A bump's pad covers at most two of the eight
+M9 straps of its rail over a bank, and the others would take their current
+only from M8 beyond the bank's edge. The top therefore draws an M8 band of
+1.6 um in each gap between pin pairs, the nets taking turns, and joins it to
+every M9 strap of its net that crosses it. A band keeps 1 um from the
+stacks' M8 pads on both sides, as long M8 edges must. The ir check draws a
+partition's current at the middle of each supply pin, so each pin also has
+an M7 tap near its middle, up or down to the nearest band of its net.
 
 The top is fed at bumps on its M9 straps. Each rail has its own square array
 of bumps at a 50 um pitch. The two arrays share their columns and
@@ -489,10 +501,13 @@ Straps         Bumps                         VDD     VSS
 ============== ============================= ======= =======
 
 With the arrays offset in both directions, VSS has only seven columns and
-the west and east edges lie 39 um from its nearest bump. The via stacks and
-the top's own rails add to these figures (0.98% of VDD in a whole run that
-held every M9 strap at the supply), so 1.6 um straps would leave little of
-the top's 2.0% share. Inside a partition most of the drop is at the memories,
+the west and east edges lie 39 um from its nearest bump. The model has M8
+straps everywhere, as the bands give over the partitions, and leaves out the
+via stacks, the pins and the top's own rails. The top's whole run at
+cdf6528, fed at the bumps, reads 1.87% on VDD and 1.58% on VSS, worst at the
+middle of u_bank0's and u_bank3's pins. With a bank's own 0.79% and 0.80% (its whole
+run on the same build), a cell in a bank sees at most 2.67% and 2.37%. Inside a
+partition most of the drop is at the memories,
 whose M4 supply pins draw their current only through vias from the M5
 straps above them. Every IR figure rests on the macros' estimated power and
 is an estimate.

@@ -167,14 +167,16 @@ Check                               frl_bank                  frl_top
 =================================== ========================= =========================
 Patched bench on patched RTL        16 of 16, BENCH PASS in   16 of 16, BENCH PASS in
                                     all 12 runs               all 12 runs
-Coverage, lines and branches        100% (593), 100% (266)    100% (973), 100% (425)
+Coverage, lines and branches        100% (593), 100% (266)    100%, 100%
 Mutants, all and control            29 of 30, 18 of 20        30 of 30, 19 of 20
 =================================== ========================= =========================
 
 The bank's column is its `signoff run --release` of frl_bank_eco at
-cdb70f3 (runs/release_frl_bank_eco.txt), and the top's is ``make eco-bench
-ECO_LEVELS=frl_top`` at a64677c. Both are on the RTL that carries the
-mended bucket write. The release 1.0 build also ran the patched bench on the
+cdb70f3 (runs/release_frl_bank_eco.txt), and the top's is its `signoff run
+--release` of frl_top_eco at cdf6528 (runs/release_frl_top_eco.txt), which
+fails only the frozen top's hold miss at FF (README, Known misses). Both are
+on the RTL that carries the mended bucket write, and every script and patch
+in eco/ runs on main. The release 1.0 build also ran the patched bench on the
 frozen RTL, where it fails as described below, and the frozen bench on the
 frozen RTL, which passes.
 

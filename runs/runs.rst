@@ -92,6 +92,14 @@ bench, end request   c47a904 RTL bench                                          
 bank, mended         1e4efe2 signoff   +12.3  0      +5.1    0        0      4,962    Closure
 bank ECO, first      1e4efe2 signoff   -5.1   -5.1   +5.0    0        0      4,964    Closure
 bank ECO, repair     cdb70f3 signoff   +5.0   0      +5.0    0        0      4,964    Closure
+ack, assertion       cfbf172 signoff                                                   Closure, gatesim 0/24
+ack release, mended  cdf6528 release   +14.7  0      +10.1   0        0      6,901    Closure
+top at bumps, no M8  cfbf172 ir                                                        Closure, 4.79%
+top, M8 over pins    3fe5817 signoff                 -3.5    0                        Closure, shorts
+top release, bands   cdf6528 release   +15.6  0      -3.4    0        0               Closure
+top ECO rel., bands  cdf6528 release   +15.6  0      -3.4    0        0               Closure
+flat, bands          cdf6528 flat      +9.5   0      +3.7                             Closure
+flat ECO, bands      cdf6528 flat      +5.0   0      +3.5                             Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells

@@ -17,8 +17,8 @@ Release 1.0 (tag `release-1.0`, dc8007b) is signed off at every level,
 for the frozen design and after the tarpit window ECO (section Release 1.0).
 Since then the bank's RTL has been mended so that a host's bucket write can
 no longer leave a tarpit slot that no bucket holds, or give one slot to two
-buckets, and the top's M8 and M9 straps have been widened so that the top
-can meet its IR share when it is fed at its bumps. On main:
+buckets, and the top's grid has been rebuilt so that the top meets its IR
+share when it is fed at its bumps. On main:
 
 - frl_bank and frl_bank_eco are laid out again, and `signoff run --release`
   ends SIGNOFF PASS for both (runs/release_frl_bank.txt,
@@ -27,10 +27,16 @@ can meet its IR share when it is fed at its bumps. On main:
   added and none moved, after the frozen flow's repair stage swapped three
   cells' threshold flavour in place (runs/closure.rst, "Bank rebuilt on the
   tarpit slot mend, and its ECO").
-- frl_ack has the RTL and flow of release 1.0, and was not signed off again.
-- frl_top and frl_top_eco are not yet laid out on the mended bank and the
-  new grid, so main is **not signed off** at the top level, and the top's
-  IR drop fed at its bumps has not been run (Known misses).
+- frl_ack has the netlist and layout of release 1.0, and `signoff run
+  --release` at cdf6528 ends SIGNOFF PASS with release 1.0's figures
+  (runs/release_frl_ack.txt).
+- frl_top and frl_top_eco are laid out on the mended bank with M8 bands and
+  M7 taps over the partitions (flow/top_straps.tcl). Their ir check, fed at
+  the 32 bumps of each rail, reads 1.87% on VDD and 1.58% on VSS, inside
+  the top's 2.0% share. Both whole runs fail hold at FF by 3.4 ps on two
+  port registers behind ack_ready, which signoff/pending lists, so main is
+  **not signed off** at the top level (Known misses).
+- The clean `make signoff` of main has not been run.
 
 ## Targets and results
 
@@ -39,20 +45,20 @@ release 1.0's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core at 943.4 ps, setup at SS | no violation | main: bank +12.3 ps (ECO +5.0 ps). Release 1.0: ACK +14.7 ps; top +10.7 ps (ECO top +10.7 ps); top not run on main | main: `signoff run --release` of frl_bank at 1e4efe2 and of frl_bank_eco at cdb70f3. Release 1.0: whole runs in its clean make signoff at dc8007b |
-| Hold at FF | no violation | main: bank +5.1 ps (ECO +5.0 ps). Release 1.0: ACK +10.1 ps; top +2.3 ps (ECO top +2.3 ps) | same runs |
+| clk_core at 943.4 ps, setup at SS | no violation | main: bank +12.3 ps (ECO +5.0 ps), ACK +14.7 ps, top +15.6 ps (ECO top +15.6 ps). Release 1.0: top +10.7 ps | main: `signoff run --release` of frl_bank at 1e4efe2, frl_bank_eco at cdb70f3, frl_ack, frl_top and frl_top_eco at cdf6528 (runs/release_*.txt). Release 1.0: whole runs in its clean make signoff at dc8007b |
+| Hold at FF | no violation | main: bank +5.1 ps (ECO +5.0 ps), ACK +10.1 ps; **top -3.4 ps (ECO top -3.4 ps)** on two port registers behind ack_ready (Known misses). Release 1.0: top +2.3 ps | same runs |
 | ACK hold buffers | fewer than 2,000 | 1,626 inserted in all: 1,405 after the tree, 149 at global route, 63 on the guides and 9 in the fix stage (11,400 in the first pass) | stage logs of the clean make signoff at dc8007b |
 | ACK detailed route | converges, no cap on passes | at the frozen outline 0 violations after 3 h 35 min on 12 threads (24,471 after the first pass) | clean make signoff of release 1.0 at dc8007b |
-| Flat timing, both levels, extracted parasitics | no violation | release 1.0: setup +3.7 ps at SS func, hold +2.3 ps at FF func (ECO build +3.5 ps and +2.3 ps); not run on main, whose top is not rebuilt | scripts/flat_timing.py in the clean make signoff of release 1.0 at dc8007b (runs/clean_release_1.0.txt) |
+| Flat timing, both levels, extracted parasitics | no violation | main: setup +9.5 ps at SS func, hold +3.7 ps at FF func, inside u_bank0's tarpit unit (ECO build +5.0 ps and +3.5 ps). Release 1.0: +3.7 ps and +2.3 ps | scripts/flat_timing.py on the build of cdf6528 (runs/flat_timing.txt, runs/flat_timing_eco.txt) |
 | Descriptors per 1,000 cycles | at least 1000 | 1000 | bench workload in the whole runs of the clean make signoff at dc8007b |
 | Descriptor-to-verdict latency | at most 16 cycles without contention | 14 for all 500 descriptors of pass, drop and tarpit traffic; behind forced lane cycles at most 17 (Known misses) | scripts/latency.py on the RTL of cc9d29d; bench tarpit_slots run in the bank's release run at 1e4efe2 |
 | ACK lane interval | at most 8 cycles | 8.0 (one lane) | same runs |
-| Coverage, lines and branches | at least 90% | 100% and 100% at the bank (main), the top (main's bench and RTL) and the ACK partition (release 1.0): no point uncovered, and the bank arbiter's unreachable counter saturation points left out with their reasons | bank: `signoff run --release` at 1e4efe2; top: the bench of c47a904 on the RTL of 2cd004d (runs/bench_mutants.rst); ACK: clean make signoff at dc8007b |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | main: bank 29 and 18 (ECO bank 29 and 18), ACK 30 and 18, top 30 and 19 (ECO top 30 and 19) | bank and ECO bank: the release runs above; ACK: `make bench-frl_ack` at a64677c; top: runs/bench_mutants.rst; ECO top: `make eco-bench` at a64677c |
-| Scan flush, every chain of the routed netlists | all pass | main: the bank's 4 chains and the ECO bank's 4 pass. Release 1.0: 4 ACK and 22 top chains, and the ECO top's 22 | main: scripts/scan_flush.py on the builds of cc9d29d; release 1.0: its clean make signoff at dc8007b |
+| Coverage, lines and branches | at least 90% | 100% and 100% at the bank, the ACK partition and the top: no point uncovered, and the bank arbiter's unreachable counter saturation points and the ACK egress's one-lane wrap left out with their reasons | the release runs above |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | main: bank 29 and 18 (ECO bank 29 and 18), ACK 30 and 18, top 30 and 19 (ECO top 30 and 19) | the release runs above |
+| Scan flush, every chain of the routed netlists | all pass | main: the bank's 4 chains, the ECO bank's 4, the top's 22 (with the 4 ACK chains) and the ECO top's 22 pass | scripts/scan_flush.py: bank and ECO bank on the builds of cc9d29d, top and ECO top on the build of cdf6528 |
 | No control output unknown after reset | none | none of 14, on main's RTL and on the patched RTL | scripts/reset_x_sim.py on the RTL of cc9d29d |
-| Static IR drop | 1.0% a partition, 2.0% top, 3% in all | main: bank 0.80% (ECO bank 0.80%); top fed at its bumps not run (Known misses). Release 1.0: ACK 0.29%, top 0.98% with every M9 strap held at the supply | main: the release runs above; release 1.0: whole runs and scripts/check_targets.py in its clean make signoff at dc8007b |
-| DRC and LVS | clean | main: bank and ECO bank clean. Release 1.0: ACK, top and ECO top clean | runs above |
+| Static IR drop | 1.0% a partition, 2.0% top, 3% in all | main: bank 0.79% and 0.80% (VDD, VSS), ACK 0.29% and 0.25%, top fed at its 32 bumps a rail 1.87% and 1.58% (ECO top the same); bank and top added 2.67% and 2.37% | the runs above and scripts/check_targets.py on the build of cdf6528 |
+| DRC and LVS | clean | main: bank, ECO bank, ACK and top clean (ECO top clean) | runs above |
 | Die and partitions | die 77,530 um2, bank 9,237 um2, ACK 17,425 um2 | die 77,529 um2; bank 9,236.8 um2; ACK 17,425 um2 (goals pass) | whole runs in the clean make signoff at dc8007b |
 
 ## Release 1.0
@@ -66,8 +72,7 @@ unchanged.
 - Signed off, `signoff run --release` SIGNOFF PASS: frl_bank, frl_ack and
   frl_top for the frozen design, frl_bank_eco and frl_top_eco after the
   tarpit window ECO (runs/release_*.txt as the tag holds them; main has
-  the bank's and the ECO bank's runs of the mended bank under the same
-  names).
+  its own runs under the same names).
 - Bank setup +3.7 ps and hold +6.2 ps (ECO bank +3.5 ps and +6.7 ps).
   Flat timing setup +3.7 ps and hold +2.3 ps (ECO build +3.5 ps and
   +2.3 ps). IR drop of a bank and the top added, 1.78% on VDD and 1.54%
@@ -99,24 +104,28 @@ unchanged.
 
 ## Known misses
 
-- frl_top and frl_top_eco have not been laid out on the mended bank and the
-  widened top grid, so main is not signed off at the top level. The top's
-  floorplan is built on the bank's and the ACK partition's views, and
-  signoff/frl_top_bumps.toml (the M9 points under each bump's pad, 380 for
-  VDD and 420 for VSS) is written from it and included in both top
-  configurations. Still to run: the top's placement to its views, the ECO
-  top, the release runs of frl_top and frl_top_eco, flat timing, scan flush
-  and the target check on both builds, and then one clean `make signoff`.
-- The top's IR drop fed at its bumps has not been run. A model of the two
-  strap layers alone (scripts/grid_estimate.py) gives 0.93% on VDD and
-  0.98% on VSS with the 2 um straps, against 1.17% and up to 1.70% with
-  the 1.6 um straps of release 1.0. The via stacks and the top's own rails
-  come on top of that (0.98% of VDD in release 1.0's run, which held every
-  M9 strap at the supply), so the top's 2.0% share is met only if the sum
-  stays under it. The release 1.0 figure of 0.98% leaves out the drop
-  along M9 and the spread through M8 from each bump.
-- The bank's hold at FF is +5.1 ps alone (+6.2 ps in release 1.0). Flat
-  timing has read a partition's hold 4 to 6 ps worse than its own run.
+- frl_top and frl_top_eco miss hold at FF by 3.4 ps on two port registers,
+  ack_valid_reg and u_egress_output.spare_valid_reg, from the input
+  ack_ready (signoff/pending). Every other check of both whole runs
+  passes. The top's repair stage reads +5.2 ps on the same routed
+  database, since it times the two corners in one session, and flat timing
+  reads the two paths at +5.2 ps. The tree stage's hold margin on the
+  data inputs went from 10 to 20 ps (cdf6528) and moved the miss from
+  -3.5 ps to -3.4 ps. Threshold swaps on the two paths, tried on the
+  routed database, gain 0.6 ps and were not taken. The next step is a
+  delay cell on each of the two paths by a scripted ECO on the routed top.
+- The clean `make signoff` of main has not been run, so release 1.1 is not
+  tagged. A run of it was started on a fresh clone of cfbf172 and had built
+  and signed off the bank and the ECO bank when this status was written;
+  its ACK partition and top stages are still to come, and it must be
+  resumed on the release commit.
+- The bank's hold at FF is +5.1 ps alone (+6.2 ps in release 1.0), and flat
+  timing reads +3.7 ps inside u_bank0's tarpit unit (walk_wait to
+  queue_entry[15]).
+- An `--only ir` run of the top counts a partition at 0 W when that
+  partition's own whole run is missing from build/signoff, and says nothing
+  of it (seen for frl_ack). The whole runs of record ran after the
+  partitions' runs and count each partition with the power of its run.
 - One `make signoff` from a clean checkout with an empty build folder takes
   about 7 hours, of which the ACK partition's detailed route is 3.5 to 4.5
   hours on 12 threads (its wire per area is 2.2 times the bank's, set by
@@ -125,10 +134,6 @@ unchanged.
   sittings of the same command on the same clone and build folder; stage
   stamps are keyed on content, so the second kept every stage that the
   first finished and ran the stopped one again.
-- The top's hold at FF is +2.3 ps alone and +2.3 ps in flat timing: the
-  10 ps input hold margin of the top's repairs (flow/top_hold.tcl) covers
-  the 7 ps by which flat timing reads the top's inputs tighter, with little
-  to spare.
 - Six mutants survive the bench (runs/bench_mutants.rst, "Survivors"):
   in the bank the tarpit macro's enable and the RST term of the
   retransmission test, whose effects no output of the top shows, and the
@@ -189,7 +194,7 @@ stage whose inputs are unchanged in content is skipped.
 | Stage | Database | What it does |
 |---|---|---|
 | synth | synth.v | Yosys with read_slang, ABC at the slow corner |
-| floorplan | 1_*.odb | die, memories or partitions, pins, taps, supply grid |
+| floorplan | 1_*.odb | die, memories or partitions, pins, taps, supply grid (at the top also M8 bands and M7 taps over the partitions, flow/top_straps.tcl) |
 | place | 2_place.odb | global placement, scan swap and stitching, spares, clock gates split by place in the partitions, port buffers, repair, legalisation |
 | cts | 3_cts.odb | clock trees at SS and FF together (the top's own tree in flow/top_clock.tcl), memory clocks put back on the tree, constraints read again with propagated clocks, setup and hold repair (at the top with 10 ps of extra hold margin on the data inputs and a setup margin of 20 ps kept by the hold repair, flow/top_hold.tcl) |
 | grt | 4_grt.odb | global route (M2 to M6 in the partitions, M2 to M7 at the top), repair on global-route parasitics, antenna diodes; the ACK partition is then routed globally again with M2 and M3 held back (adjustments 0.6 and 0.45) |
@@ -228,6 +233,7 @@ fail:
 | flat timing of the top with every partition copy, extracted parasitics, both modes, SS and FF | scripts/flat_timing.py | tests/cases/flat_timing_short_period |
 | utilisation of each partition, top channel widths, SLVT share, IR split (1.0% a partition, 2.0% top) | scripts/check_targets.py | tests/cases/targets_over_limits |
 | descriptor-to-verdict latency of 500 descriptors of pass, drop and tarpit traffic, at most 16 cycles | scripts/latency.py | tests/cases/latency_extra_stage |
+| the tarpit unit's end request assertion, on the unit alone in Verilator | `make tarpit-assertion` | tests/cases/tarpit_end_overrun (a second end request while one waits) |
 
 ## Layout of the repository
 
@@ -260,7 +266,8 @@ are drawn from each level's own RTL), takes frl_bank through global
 placement, runs `signoff run --early` at every level, holds the placed bank
 to the floorplan and scan targets with `scripts/check_floorplan.py`, and runs
 the four-state reset simulation, the latency check and the target check's
-bad case. `.ci/run` calls it on a clean checkout. `make -k signoff` is the
+bad case, and the tarpit unit's assertion on its own (`make
+tarpit-assertion`). `.ci/run` calls it on a clean checkout. `make -k signoff` is the
 full build and sign-off (see Flow); it runs outside CI and takes over six
 hours on 15 cores, most of them in the ACK partition's detailed route (4 h
 32 min on 12 threads). It builds and signs off the ECO (signoff-eco,
