@@ -112,8 +112,11 @@ unchanged.
   reads the two paths at +5.2 ps. The tree stage's hold margin on the
   data inputs went from 10 to 20 ps (cdf6528) and moved the miss from
   -3.5 ps to -3.4 ps. Threshold swaps on the two paths, tried on the
-  routed database, gain 0.6 ps and were not taken. The next step is a
-  delay cell on each of the two paths by a scripted ECO on the routed top.
+  routed database, gain 0.6 ps and were not taken. A delay cell before
+  each of the two D pins, tried as a scripted ECO on a copy of the routed
+  top, stopped in detailed route on DRT-1231 at a pin that it had not
+  touched (runs/closure.rst); a top fix stage that routes again as the ACK
+  partition's does is the next step.
 - The clean `make signoff` of main has not been run, so release 1.1 is not
   tagged. A run of it was started on a fresh clone of cfbf172 and had built
   and signed off the bank and the ECO bank when this status was written;
