@@ -17,7 +17,7 @@ STAGE := $(PYTHON) scripts/stage.py
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 stage_env = env DESIGN=$(1) BUILD=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) TMPDIR=/tmp
 
-.PHONY: test lint libs tarpit-assertion check-frl_bank $(foreach level,$(LEVELS),synth-$(level) synth-timing-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) repair-$(level) final-$(level) bench-$(level) early-$(level) abstract-$(level)) fix-frl_ack
+.PHONY: test lint libs tarpit-assertion check-frl_bank $(foreach level,$(LEVELS),synth-$(level) synth-timing-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) repair-$(level) final-$(level) bench-$(level) early-$(level) abstract-$(level)) fix-frl_ack fix-frl_top
 .DELETE_ON_ERROR:
 
 # Continuous integration
@@ -175,8 +175,27 @@ fix-frl_ack: repair-frl_ack
 	  --inputs build/frl_ack/5_repair.odb flow/fix.tcl $(PHYSICAL_INPUTS) $(call CONSTRAINTS,frl_ack) --outputs build/frl_ack/5_fix.odb \
 	  -- $(call stage_env,frl_ack) CORNERS="ss ff" openroad -no_init -no_splash -exit -threads $(call route_threads,frl_ack) flow/fix.tcl
 
-final-frl_bank final-frl_top: final-%: repair-%
-	@$(call physical_stage,$*,final,build/$*/5_repair.odb,$(call FINAL_OUTPUTS,$*),$(call CONSTRAINTS,$*) flow/layout_image.py $(if $(filter frl_top,$*),$(ABSTRACTS) $(PARTITION_GDS)))
+# Hold fix of the top on the routed database (flow/top_fix.tcl): the
+# repair stage times both corners in one session, whose port budgets hang
+# on another register than sign-off's at FF, and the top's whole run then
+# read hold misses at FF that the repair stage did not see. Register pins
+# under the target at FF alone get a hold buffer, placed with every other
+# cell locked, and their nets are routed again by flow/fix.tcl's routing
+# session. The top's final stage starts from the fixed database.
+fix-frl_top: repair-frl_top
+	@$(STAGE) --stamp build/frl_top/fix.stamp --log build/frl_top/fix.log \
+	  --inputs build/frl_top/5_repair.odb flow/top_fix.tcl flow/fix.tcl $(PHYSICAL_INPUTS) $(TOP_INPUTS) $(call CONSTRAINTS,frl_top) \
+	  --outputs build/frl_top/5_fix.odb \
+	  -- $(call stage_env,frl_top) openroad -no_init -no_splash -exit -threads $(call route_threads,frl_top) flow/top_fix.tcl
+
+final-frl_bank: repair-frl_bank
+	@$(call physical_stage,frl_bank,final,build/frl_bank/5_repair.odb,$(call FINAL_OUTPUTS,frl_bank),$(call CONSTRAINTS,frl_bank) flow/layout_image.py)
+
+final-frl_top: fix-frl_top
+	@$(STAGE) --stamp build/frl_top/final.stamp --log build/frl_top/final.log \
+	  --inputs build/frl_top/5_fix.odb flow/final.tcl $(PHYSICAL_INPUTS) $(TOP_INPUTS) $(call CONSTRAINTS,frl_top) flow/layout_image.py \
+	  $(ABSTRACTS) $(PARTITION_GDS) --outputs $(call FINAL_OUTPUTS,frl_top) \
+	  -- $(call stage_env,frl_top) ROUTED=5_fix $(OPENROAD) flow/final.tcl
 
 final-frl_ack: fix-frl_ack
 	@$(STAGE) --stamp build/frl_ack/final.stamp --log build/frl_ack/final.log \

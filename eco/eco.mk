@@ -121,7 +121,7 @@ eco-frl_top: eco-frl_bank abstract-frl_top abstract-frl_ack
 	ln -sfn ../../frl_ack $(ECO_DIR)/build/frl_ack
 	cmp -s build/frl_bank/frl_bank.lef $(ECO_BANK)/frl_bank.lef || { echo "eco-frl_top: the ECO bank's LEF differs from the frozen bank's"; exit 1; }
 	cmp -s build/frl_top/6_final.odb $(ECO_DIR)/frozen/frl_top.odb || cp build/frl_top/6_final.odb $(ECO_DIR)/frozen/frl_top.odb
-	cmp -s build/frl_top/5_repair.odb $(ECO_TOP)/5_frozen.odb || cp build/frl_top/5_repair.odb $(ECO_TOP)/5_frozen.odb
+	cmp -s build/frl_top/5_fix.odb $(ECO_TOP)/5_frozen.odb || cp build/frl_top/5_fix.odb $(ECO_TOP)/5_frozen.odb
 	cmp -s build/frl_top/frl_top.spef $(ECO_TOP)/frozen.spef || cp build/frl_top/frl_top.spef $(ECO_TOP)/frozen.spef
 	@$(STAGE) --stamp $(ECO_TOP)/synth.stamp --log $(ECO_TOP)/synth.log \
 	  --inputs $$(ls $(ECO_SRC)/rtl/*.sv) $(ECO_SRC)/flow/synth.tcl $(ECO_SRC)/flow/synth_carry.v $(ECO_SRC)/constraints/frl_common.sdc \

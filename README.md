@@ -157,7 +157,7 @@ unchanged.
 - Repeated code that the duplicates tool finds and that is not yet shared:
   the timing report block of flow/cts.tcl, grt.tcl and final.tcl, the
   router block of eco/bank_eco.tcl, flow/route.tcl and flow/fix.tcl, the
-  legalisation block of flow/fix.tcl and eco/bank_eco.tcl (and the timing
+  legalisation block of flow/fix.tcl, flow/top_fix.tcl and eco/bank_eco.tcl (and the timing
   summary of flow/fix.tcl and repair.tcl), the tree net search of
   flow/top_clock.tcl and flow/cts.tcl, the clock and reset block of the
   latency bench and the main bench, and the bucket and profile writers of
@@ -204,6 +204,7 @@ stage whose inputs are unchanged in content is skipped.
 | route | 5_route.odb | the ACK partition's setup and hold repaired on those guides; detailed route, antenna repair |
 | repair | 5_repair.odb | timing and slew with the routed wires' extracted parasitics at SS and FF; where anything misses, cells on the missing paths change threshold flavour in place, so that no wire changes; otherwise the routed database unchanged |
 | fix (ACK partition) | 5_fix.odb | on the routed database, in two rounds, each on the extraction of the database before it and each with its own detailed route: (1) slow clock leaves split onto copies of their driver, and one BUFx6f or BUFx12f on each net with a pin over 290 ps at SS, halfway to its loads; (2) the same on nets still over, then setup and hold repair with 10 ps margins. Non-default rules taken off, only new and resized cells placed, their nets and their neighbours' routed again, each session a process of its own (the route restarted in a new one after DRT-1231) |
+| fix (top) | 5_fix.odb | hold at FF timed as sign-off times it, the fast corner alone with the parasitics read before the constraints (whose port budgets measure the clock tree as they are read), in each mode; each register data pin under 5 ps gets the smallest HB*xp67 hold buffer that brings it to 5 ps, setup at SS read alone must keep 20 ps; new cells placed with every other cell locked, non-default rules taken off, the touched and neighbouring nets routed again by flow/fix.tcl's routing session (flow/top_fix.tcl); where nothing misses, the repaired database unchanged |
 | final | 6_final.* | fill, DEF and GDS (KLayout, from the DEF written before extraction), netlist, SPEF (the kit's extraction rules), SDC of both modes, layout picture |
 | abstract | NAME.lef, NAME.{ss,tt,ff}.lib | the level's LEF and a Liberty view a corner, each corner in a session of its own, from the routed level with its SPEF |
 
