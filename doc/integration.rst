@@ -267,12 +267,12 @@ write keeps the lane's tarpit flag and slot and can only clear the flag),
 and frl_bank and frl_bank_eco are laid out again and SIGNOFF PASS with
 --release: setup +12.3 ps and hold +5.1 ps in the bank, +5.0 ps and
 +5.0 ps in the ECO bank. frl_ack is SIGNOFF PASS with --release at cdf6528.
-The top and the ECO top are laid out on that bank with the grid above, and
-every check of their whole runs passes but one: hold at FF misses by 3.4 ps
-on two port registers behind ack_ready (ack_valid_reg and
-u_egress_output.spare_valid_reg), which signoff/pending lists. So main is
-not signed off at the top level, and the views that the build of main gives
-for frl_top are not for hand-off. The rest of this section gives release
+The top and the ECO top are laid out on that bank with the grid above and
+a hold buffer before each of two port registers behind ack_ready
+(ack_valid_reg and u_egress_output.spare_valid_reg), and both are SIGNOFF
+PASS with --release at 56c1910: setup +15.6 ps at SS, hold +5.8 ps at FF.
+Main's views are not yet those of a release: release 1.1 waits for the
+clean make signoff of main. The rest of this section gives release
 1.0.
 
 At release 1.0 `signoff run --release` ended SIGNOFF PASS on each

@@ -173,8 +173,8 @@ Mutants, all and control            29 of 30, 18 of 20        30 of 30, 19 of 20
 
 The bank's column is its `signoff run --release` of frl_bank_eco at
 cdb70f3 (runs/release_frl_bank_eco.txt), and the top's is its `signoff run
---release` of frl_top_eco at cdf6528 (runs/release_frl_top_eco.txt), which
-fails only the frozen top's hold miss at FF (README, Known misses). Both are
+--release` of frl_top_eco at 56c1910 (runs/release_frl_top_eco.txt), which
+ends SIGNOFF PASS. Both are
 on the RTL that carries the mended bucket write, and every script and patch
 in eco/ runs on main. The release 1.0 build also ran the patched bench on the
 frozen RTL, where it fails as described below, and the frozen bench on the
@@ -209,7 +209,8 @@ The top with the ECO bank
 The ECO keeps the bank's pins and outline, so its LEF is the frozen bank's
 (eco-frl_top compares the two files and stops if they differ) and the top
 keeps its own placement, wires and netlist. eco/top_eco.tcl opens a copy of
-the frozen routed top (build/eco/build/frl_top/5_frozen.odb) with the frozen
+the frozen routed top after its fix stage (build/eco/build/frl_top/5_frozen.odb,
+a copy of build/frl_top/5_fix.odb) with the frozen
 top's SPEF and the ECO bank's timing views, reports setup and hold at SS and
 FF in both modes, and stops on any miss, since the top would then need a
 repair of its own, which signoff/frl_top_eco.toml would have to list under

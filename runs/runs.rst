@@ -100,6 +100,11 @@ top release, bands   cdf6528 release   +15.6  0      -3.4    0        0         
 top ECO rel., bands  cdf6528 release   +15.6  0      -3.4    0        0               Closure
 flat, bands          cdf6528 flat      +9.5   0      +3.7                             Closure
 flat ECO, bands      cdf6528 flat      +5.0   0      +3.5                             Closure
+top fix stage        56c1910 fix       +15.6  0      +8.0                             Closure, two pins
+top release, fixed   56c1910 release   +15.6  0      +5.8    0        0               Closure
+top ECO rel., fixed  56c1910 release   +15.6  0      +5.8    0        0               Closure
+flat, fixed          56c1910 flat      +9.5   0      +3.7                             Closure
+flat ECO, fixed      56c1910 flat      +5.0   0      +3.5                             Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells

@@ -11,7 +11,7 @@ hierarchically in ASAP7 for 1.06 GHz at the slow corner: four placements of
 the bank partition (frl_bank), the ACK partition (frl_ack) and the top
 (frl_top).
 
-![frl_top after routing, release 1.0](runs/frl_top_route.png)
+![frl_top after routing, main at 56c1910](runs/frl_top_route.png)
 
 Release 1.0 (tag `release-1.0`, dc8007b) is signed off at every level,
 for the frozen design and after the tarpit window ECO (section Release 1.0).
@@ -31,12 +31,15 @@ share when it is fed at its bumps. On main:
   --release` at cdf6528 ends SIGNOFF PASS with release 1.0's figures
   (runs/release_frl_ack.txt).
 - frl_top and frl_top_eco are laid out on the mended bank with M8 bands and
-  M7 taps over the partitions (flow/top_straps.tcl). Their ir check, fed at
-  the 32 bumps of each rail, reads 1.87% on VDD and 1.58% on VSS, inside
-  the top's 2.0% share. Both whole runs fail hold at FF by 3.4 ps on two
-  port registers behind ack_ready, which signoff/pending lists, so main is
-  **not signed off** at the top level (Known misses).
-- The clean `make signoff` of main has not been run.
+  M7 taps over the partitions (flow/top_straps.tcl), and a hold buffer
+  before each of two port registers from the top's fix stage
+  (flow/top_fix.tcl). `signoff run --release` ends SIGNOFF PASS for both at
+  56c1910 (runs/release_frl_top.txt, runs/release_frl_top_eco.txt): setup
+  +15.6 ps at SS, hold +5.8 ps at FF, and the ir check, fed at the 32 bumps
+  of each rail, 1.87% on VDD and 1.58% on VSS, inside the top's 2.0% share.
+  signoff/pending is empty.
+- The clean `make signoff` of main has not been run to its end, so release
+  1.1 is not tagged (Known misses).
 
 ## Targets and results
 
@@ -45,19 +48,19 @@ release 1.0's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core at 943.4 ps, setup at SS | no violation | main: bank +12.3 ps (ECO +5.0 ps), ACK +14.7 ps, top +15.6 ps (ECO top +15.6 ps). Release 1.0: top +10.7 ps | main: `signoff run --release` of frl_bank at 1e4efe2, frl_bank_eco at cdb70f3, frl_ack, frl_top and frl_top_eco at cdf6528 (runs/release_*.txt). Release 1.0: whole runs in its clean make signoff at dc8007b |
-| Hold at FF | no violation | main: bank +5.1 ps (ECO +5.0 ps), ACK +10.1 ps; **top -3.4 ps (ECO top -3.4 ps)** on two port registers behind ack_ready (Known misses). Release 1.0: top +2.3 ps | same runs |
+| clk_core at 943.4 ps, setup at SS | no violation | main: bank +12.3 ps (ECO +5.0 ps), ACK +14.7 ps, top +15.6 ps (ECO top +15.6 ps). Release 1.0: top +10.7 ps | main: `signoff run --release` of frl_bank at 1e4efe2, frl_bank_eco at cdb70f3, frl_ack at cdf6528, frl_top and frl_top_eco at 56c1910 (runs/release_*.txt). Release 1.0: whole runs in its clean make signoff at dc8007b |
+| Hold at FF | no violation | main: bank +5.1 ps (ECO +5.0 ps), ACK +10.1 ps, top +5.8 ps (ECO top +5.8 ps), on a scan path of the verdict queue; the two port registers behind ack_ready +8 ps after the top's fix stage. Release 1.0: top +2.3 ps | same runs |
 | ACK hold buffers | fewer than 2,000 | 1,626 inserted in all: 1,405 after the tree, 149 at global route, 63 on the guides and 9 in the fix stage (11,400 in the first pass) | stage logs of the clean make signoff at dc8007b |
 | ACK detailed route | converges, no cap on passes | at the frozen outline 0 violations after 3 h 35 min on 12 threads (24,471 after the first pass) | clean make signoff of release 1.0 at dc8007b |
-| Flat timing, both levels, extracted parasitics | no violation | main: setup +9.5 ps at SS func, hold +3.7 ps at FF func, inside u_bank0's tarpit unit (ECO build +5.0 ps and +3.5 ps). Release 1.0: +3.7 ps and +2.3 ps | scripts/flat_timing.py on the build of cdf6528 (runs/flat_timing.txt, runs/flat_timing_eco.txt) |
+| Flat timing, both levels, extracted parasitics | no violation | main: setup +9.5 ps at SS func, hold +3.7 ps at FF func, inside u_bank0's tarpit unit (ECO build +5.0 ps and +3.5 ps). Release 1.0: +3.7 ps and +2.3 ps | scripts/flat_timing.py on the build of 56c1910 (runs/flat_timing.txt, runs/flat_timing_eco.txt) |
 | Descriptors per 1,000 cycles | at least 1000 | 1000 | bench workload in the whole runs of the clean make signoff at dc8007b |
 | Descriptor-to-verdict latency | at most 16 cycles without contention | 14 for all 500 descriptors of pass, drop and tarpit traffic; behind forced lane cycles at most 17 (Known misses) | scripts/latency.py on the RTL of cc9d29d; bench tarpit_slots run in the bank's release run at 1e4efe2 |
 | ACK lane interval | at most 8 cycles | 8.0 (one lane) | same runs |
 | Coverage, lines and branches | at least 90% | 100% and 100% at the bank, the ACK partition and the top: no point uncovered, and the bank arbiter's unreachable counter saturation points and the ACK egress's one-lane wrap left out with their reasons | the release runs above |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | main: bank 29 and 18 (ECO bank 29 and 18), ACK 30 and 18, top 30 and 19 (ECO top 30 and 19) | the release runs above |
-| Scan flush, every chain of the routed netlists | all pass | main: the bank's 4 chains, the ECO bank's 4, the top's 22 (with the 4 ACK chains) and the ECO top's 22 pass | scripts/scan_flush.py: bank and ECO bank on the builds of cc9d29d, top and ECO top on the build of cdf6528 |
+| Scan flush, every chain of the routed netlists | all pass | main: the bank's 4 chains, the ECO bank's 4, the top's 22 (with the 4 ACK chains) and the ECO top's 22 pass | scripts/scan_flush.py: bank and ECO bank on the builds of cc9d29d, top and ECO top on the build of 56c1910 |
 | No control output unknown after reset | none | none of 14, on main's RTL and on the patched RTL | scripts/reset_x_sim.py on the RTL of cc9d29d |
-| Static IR drop | 1.0% a partition, 2.0% top, 3% in all | main: bank 0.79% and 0.80% (VDD, VSS), ACK 0.29% and 0.25%, top fed at its 32 bumps a rail 1.87% and 1.58% (ECO top the same); bank and top added 2.67% and 2.37% | the runs above and scripts/check_targets.py on the build of cdf6528 |
+| Static IR drop | 1.0% a partition, 2.0% top, 3% in all | main: bank 0.79% and 0.80% (VDD, VSS), ACK 0.29% and 0.25%, top fed at its 32 bumps a rail 1.87% and 1.58% (ECO top the same); bank and top added 2.67% and 2.37% | the runs above and scripts/check_targets.py on the build of 56c1910 |
 | DRC and LVS | clean | main: bank, ECO bank, ACK and top clean (ECO top clean) | runs above |
 | Die and partitions | die 77,530 um2, bank 9,237 um2, ACK 17,425 um2 | die 77,529 um2; bank 9,236.8 um2; ACK 17,425 um2 (goals pass) | whole runs in the clean make signoff at dc8007b |
 
@@ -104,24 +107,22 @@ unchanged.
 
 ## Known misses
 
-- frl_top and frl_top_eco miss hold at FF by 3.4 ps on two port registers,
-  ack_valid_reg and u_egress_output.spare_valid_reg, from the input
-  ack_ready (signoff/pending). Every other check of both whole runs
-  passes. The top's repair stage reads +5.2 ps on the same routed
-  database, since it times the two corners in one session, and flat timing
-  reads the two paths at +5.2 ps. The tree stage's hold margin on the
-  data inputs went from 10 to 20 ps (cdf6528) and moved the miss from
-  -3.5 ps to -3.4 ps. Threshold swaps on the two paths, tried on the
-  routed database, gain 0.6 ps and were not taken. A delay cell before
-  each of the two D pins, tried as a scripted ECO on a copy of the routed
-  top, stopped in detailed route on DRT-1231 at a pin that it had not
-  touched (runs/closure.rst); a top fix stage that routes again as the ACK
-  partition's does is the next step.
-- The clean `make signoff` of main has not been run, so release 1.1 is not
-  tagged. A run of it was started on a fresh clone of cfbf172 and had built
-  and signed off the bank and the ECO bank when this status was written;
-  its ACK partition and top stages are still to come, and it must be
-  resumed on the release commit.
+- The clean `make signoff` of main has not been run to its end, so release
+  1.1 is not tagged. A run of it on a fresh clone, started at cfbf172 and
+  brought to each later commit with its build folder kept, has built and
+  signed off the bank and the ECO bank; its ACK partition was in detailed
+  route (3.5 hours on 12 threads) when this status was written, and its top
+  stages, the top's and the ECO's whole runs and the checks are still to
+  come.
+- Every timing session of the flow but the top's fix stage reads the
+  constraints before the parasitics, so at_mean_arrival measures a clock
+  tree without wires and the port budgets hang on another register than
+  sign-off's: at the top's FF corner one 8 ps later, which made the repair
+  stage read +5.2 ps on a path that sign-off read at -3.4 ps (runs/closure.rst,
+  "Top hold at FF: the port budgets measured after the parasitics"). The
+  top's fix stage times hold in sign-off's order and mends what misses
+  there. Putting the other stages in that order lays out every level again,
+  so it waits for a round that rebuilds them anyway.
 - The bank's hold at FF is +5.1 ps alone (+6.2 ps in release 1.0), and flat
   timing reads +3.7 ps inside u_bank0's tarpit unit (walk_wait to
   queue_entry[15]).
