@@ -200,7 +200,7 @@ stage whose inputs are unchanged in content is skipped.
 | synth | synth.v | Yosys with read_slang, ABC at the slow corner |
 | floorplan | 1_*.odb | die, memories or partitions, pins, taps, supply grid (at the top also M8 bands and M7 taps over the partitions, flow/top_straps.tcl) |
 | place | 2_place.odb | global placement, scan swap and stitching, spares, clock gates split by place in the partitions, port buffers, repair, legalisation |
-| cts | 3_cts.odb | clock trees at SS and FF together (the top's own tree in flow/top_clock.tcl), memory clocks put back on the tree, constraints read again with propagated clocks, setup and hold repair (at the top with 10 ps of extra hold margin on the data inputs and a setup margin of 20 ps kept by the hold repair, flow/top_hold.tcl) |
+| cts | 3_cts.odb | clock trees at SS and FF together (the top's own tree in flow/top_clock.tcl), memory clocks put back on the tree, constraints read again with propagated clocks, setup and hold repair (at the top with 20 ps of extra hold margin on the data inputs and a setup margin of 20 ps kept by the hold repair, flow/top_hold.tcl) |
 | grt | 4_grt.odb | global route (M2 to M6 in the partitions, M2 to M7 at the top), repair on global-route parasitics, antenna diodes; the ACK partition is then routed globally again with M2 and M3 held back (adjustments 0.6 and 0.45) |
 | route | 5_route.odb | the ACK partition's setup and hold repaired on those guides; detailed route, antenna repair |
 | repair | 5_repair.odb | timing and slew with the routed wires' extracted parasitics at SS and FF; where anything misses, cells on the missing paths change threshold flavour in place, so that no wire changes; otherwise the routed database unchanged |
