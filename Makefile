@@ -176,12 +176,13 @@ fix-frl_ack: repair-frl_ack
 	  -- $(call stage_env,frl_ack) CORNERS="ss ff" openroad -no_init -no_splash -exit -threads $(call route_threads,frl_ack) flow/fix.tcl
 
 # Hold fix of the top on the routed database (flow/top_fix.tcl): the
-# repair stage times both corners in one session, whose port budgets hang
-# on another register than sign-off's at FF, and the top's whole run then
-# read hold misses at FF that the repair stage did not see. Register pins
-# under the target at FF alone get a hold buffer, placed with every other
-# cell locked, and their nets are routed again by flow/fix.tcl's routing
-# session. The top's final stage starts from the fixed database.
+# other stages read the constraints before the parasitics, so their port
+# budgets hang on another register than sign-off's, and at the top's FF
+# corner they read the input paths' hold 8 ps better than sign-off does.
+# This stage times hold at FF alone in sign-off's order; register pins
+# under its target get a hold buffer, placed with every other cell locked,
+# and their nets are routed again by flow/fix.tcl's routing session. The
+# top's final stage starts from the fixed database.
 fix-frl_top: repair-frl_top
 	@$(STAGE) --stamp build/frl_top/fix.stamp --log build/frl_top/fix.log \
 	  --inputs build/frl_top/5_repair.odb flow/top_fix.tcl flow/fix.tcl $(PHYSICAL_INPUTS) $(TOP_INPUTS) $(call CONSTRAINTS,frl_top) \

@@ -1,33 +1,29 @@
 # Hold fix on the routed top, as a scripted ECO
 #
-# The top rebuilt on the mended bank (build of cdf6528) missed hold at FF
-# by 3.4 ps in its whole run, in both modes, on two port registers behind
-# ack_ready: u_egress_output.spare_valid_reg/D and ack_valid_reg/D, whose
-# clock comes late through the port clock buffers (flow/top_clock.tcl).
-# The repair stage read +5.2 and +6.1 ps on the same routed database. The
-# port budgets hang on the register nearest the mean clock arrival
+# The port budgets hang on the register nearest the mean clock arrival
 # (at_mean_arrival in the constraints), which is measured when the
-# constraints are read. The flow's sessions read them before the
-# parasitics, so the mean is taken over a tree without wires and falls on
-# another register than sign-off's, which reads the parasitics first:
-# u_verdict_queue.entries[10].response_store[15]_reg at 312.2 ps at FF in
-# place of u_verdict_queue.descriptor_entry[867]_reg at 304.2 ps. The input
-# delays then come 8 ps late and hide the miss. A session of the fast
-# corner alone that reads the parasitics first reads -3.4 ps on
-# spare_valid_reg/D, as sign-off does.
+# constraints are read. The flow's other timing sessions read the
+# constraints before the parasitics, so they measure a tree without wires
+# and take another register than sign-off, which reads the parasitics
+# first. At the top's fast corner that register arrives 8 ps later, and the
+# hold of the paths from the data inputs reads 8 ps better there than in
+# sign-off; the port registers whose clock comes late through the port
+# clock buffers (flow/top_clock.tcl) then miss in sign-off alone (run
+# record Closure of the first pass, "Top hold at FF: the port budgets
+# measured after the parasitics").
 #
 # So this stage times hold as sign-off does: the fast corner alone, the
 # parasitics read before the constraints. Each register data pin under
 # hold_target there, in the functional or the shift mode, gets the smallest
 # hold buffer of hold_cells that brings it to the target in the functional
 # mode, placed beside the register; every other cell is locked while it is
-# legalised.
-# A session of the slow corner alone then reads setup at the same pins and
-# stops the stage where one would keep less than setup_margin. The touched
-# nets and those of the cells that abut the new ones lose their wires and
-# are routed again by the routing session of flow/fix.tcl, which starts
-# again where the router stops on a pin without access point. Where no pin
-# misses, the repaired database passes on unchanged, byte for byte.
+# legalised. A session of the slow corner alone then reads setup at the
+# same pins and stops the stage where one would keep less than
+# setup_margin. The touched nets and those of the cells that abut the new
+# ones lose their wires and are routed again by the routing session of
+# flow/fix.tcl, which starts again where the router stops on a pin without
+# access point. Where no pin misses, the repaired database passes on
+# unchanged, byte for byte.
 
 source [file join [file dirname [info script]] platform.tcl]
 
