@@ -176,9 +176,10 @@ fix-frl_ack: repair-frl_ack
 	  -- $(call stage_env,frl_ack) CORNERS="ss ff" openroad -no_init -no_splash -exit -threads $(call route_threads,frl_ack) flow/fix.tcl
 
 # Hold fix of the top on the routed database (flow/top_fix.tcl): the
-# other stages read the constraints before the parasitics, so their port
-# budgets hang on another register than sign-off's, and at the top's FF
-# corner they read the input paths' hold 8 ps better than sign-off does.
+# stages from global route on read the constraints before the parasitics,
+# so their port budgets hang on another register than sign-off's, and at
+# the top's FF corner they read the input paths' hold 8 ps better than
+# sign-off does.
 # This stage times hold at FF alone in sign-off's order; register pins
 # under its target get a hold buffer, placed with every other cell locked,
 # and their nets are routed again by flow/fix.tcl's routing session. The

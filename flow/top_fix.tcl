@@ -2,15 +2,15 @@
 #
 # The port budgets hang on the register nearest the mean clock arrival
 # (at_mean_arrival in the constraints), which is measured when the
-# constraints are read. The flow's other timing sessions read the
-# constraints before the parasitics, so they measure a tree without wires
-# and take another register than sign-off, which reads the parasitics
-# first. At the top's fast corner that register arrives 8 ps later, and the
-# hold of the paths from the data inputs reads 8 ps better there than in
-# sign-off; the port registers whose clock comes late through the port
-# clock buffers (flow/top_clock.tcl) then miss in sign-off alone (run
-# record Closure of the first pass, "Top hold at FF: the port budgets
-# measured after the parasitics").
+# constraints are read. The flow's other timing sessions from global route
+# on read the constraints before the parasitics, so they measure a tree
+# without wires and take another register than sign-off, which reads the
+# parasitics first. At the top's fast corner that register arrives 8 ps
+# later, and the hold of the paths from the data inputs reads 8 ps better
+# there than in sign-off; the port registers whose clock comes late
+# through the port clock buffers (flow/top_clock.tcl) then miss in sign-off
+# alone (run record Closure of the first pass, "Top hold at FF: the port
+# budgets measured after the parasitics").
 #
 # So this stage times hold as sign-off does: the fast corner alone, the
 # parasitics read before the constraints. Each register data pin under

@@ -114,10 +114,12 @@ unchanged.
   route (3.5 hours on 12 threads) when this status was written, and its top
   stages, the top's and the ECO's whole runs and the checks are still to
   come.
-- Every timing session of the flow but the top's fix stage reads the
-  constraints before the parasitics, so at_mean_arrival measures a clock
-  tree without wires and the port budgets hang on another register than
-  sign-off's: at the top's FF corner one 8 ps later, which made the repair
+- The flow's timing sessions from global route on (global route, the ACK
+  partition's repair on its guides, repair, final's report, abstract, the
+  ACK partition's fix stage and eco/top_eco.tcl), the top's fix stage
+  aside, read the constraints before the parasitics, so at_mean_arrival
+  measures a clock tree without wires and the port budgets hang on another
+  register than sign-off's: at the top's FF corner one 8 ps later, which made the repair
   stage read +5.2 ps on a path that sign-off read at -3.4 ps (runs/closure.rst,
   "Top hold at FF: the port budgets measured after the parasitics"). The
   top's fix stage times hold in sign-off's order and mends what misses
