@@ -164,8 +164,8 @@ signoff-frl_top_eco: eco-frl_top signoff-frl_bank_eco signoff-frl_ack bumps-chec
 eco-checks: eco-scan-flush eco-reset-x eco-flat-timing eco-check-targets
 
 eco-scan-flush: eco-frl_top
-	$(PYTHON) scripts/scan_flush.py frl_bank --netlist $(ECO_BANK)/6_final.v
-	$(PYTHON) scripts/scan_flush.py frl_top --netlist $(ECO_TOP)/6_final.v \
+	$(PYTHON) scripts/scan_flush.py frl_bank --netlist $(ECO_BANK)/6_final.v --work $(ECO_DIR)/scan_flush/frl_bank
+	$(PYTHON) scripts/scan_flush.py frl_top --netlist $(ECO_TOP)/6_final.v --work $(ECO_DIR)/scan_flush/frl_top \
 	  --partition-netlist frl_bank=$(ECO_BANK)/6_final.v --partition-netlist frl_ack=build/frl_ack/6_final.v
 
 eco-reset-x: eco-src

@@ -20,7 +20,9 @@ PARTITIONS = ("frl_bank", "frl_ack")
 SHIFT_PERIOD = 10.0
 RANDOM_BITS = 64
 THREADS = 3
-COMPILE_TIMEOUT = 240
+# The top's netlist takes about 200 s to verilate on three threads, longer
+# beside the sign-off runs; the limit catches a hung compile, not a slow one
+COMPILE_TIMEOUT = 900
 RUN_TIMEOUT = 120
 
 
@@ -607,6 +609,9 @@ def main():
                         help="cross the chain that the case names, and pass only if the flush fails")
     parser.add_argument("--full", action="store_true", help="simulate every cell, not only the scan cone")
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
+    parser.add_argument("--work", type=Path, metavar="DIR",
+                        help="folder for the simulation's files (build/scan_flush/LEVEL); two flushes of one "
+                             "level that may run at once, as the frozen and the ECO build's, need their own")
     options = parser.parse_args()
     if not options.level and not options.broken:
         parser.error("give a level or --broken")
@@ -642,7 +647,7 @@ def main():
         else:
             chains = read_chains(BUILD / level / "scan_chains.txt", level)
         netlists[level] = options.netlist or BUILD / level / "6_final.v"
-        failed = flush(level, netlists, chains, WORK / level, options.full, options.simulator)
+        failed = flush(level, netlists, chains, options.work or WORK / level, options.full, options.simulator)
     except FlushError as error:
         print(f"scan flush: {error}")
         print("SCAN FLUSH FAIL")
