@@ -247,10 +247,9 @@ as the points on its rail's M9 straps under its pad.
 ========= ============ ============ ============================ =========================
 Level     VDD          VSS          Worst at                     Run
 ========= ============ ============ ============================ =========================
-frl_bank  0.79%        0.80%        u_profile.u_macro            whole run of the bank on
-                                                                 main's build (1e4efe2)
+frl_bank  0.79%        0.80%        u_profile.u_macro            --release at 1e4efe2
 frl_ack   0.29%        0.25%        see the run's ir report      --release at cdf6528
-frl_top   1.87%        1.58%        middle of u_bank0's and      whole run at cdf6528
+frl_top   1.87%        1.58%        middle of u_bank0's and      --release at 56c1910
                                     u_bank3's supply pins
 ========= ============ ============ ============================ =========================
 
@@ -261,60 +260,51 @@ the 3%, and each level is inside its share.
 Sign-off status
 ---------------
 
-Release 1.0 is signed off at every level, for the frozen design and after
-the ECO. On main, the bank carries the mend of the ring bucket write (a
-write keeps the lane's tarpit flag and slot and can only clear the flag),
-and frl_bank and frl_bank_eco are laid out again and SIGNOFF PASS with
---release: setup +12.3 ps and hold +5.1 ps in the bank, +5.0 ps and
-+5.0 ps in the ECO bank. frl_ack is SIGNOFF PASS with --release at cdf6528.
-The top and the ECO top are laid out on that bank with the grid above and
-a hold buffer before each of two port registers behind ack_ready
-(ack_valid_reg and u_egress_output.spare_valid_reg), and both are SIGNOFF
-PASS with --release at 56c1910: setup +15.6 ps at SS, hold +5.8 ps at FF.
-Main's views are not yet those of a release: release 1.1 waits for the
-clean make signoff of main. The rest of this section gives release
-1.0.
-
-At release 1.0 `signoff run --release` ended SIGNOFF PASS on each
-configuration, and signoff/pending was empty. The clean `make signoff` of release 1.0
-(dc8007b, on a fresh clone with an empty build folder) rebuilt every
-level identically to the build of 2fa224b, on which the --release runs
-were made, and gave the same verdicts and figures:
+Release 1.1 is signed off at every level, for the frozen design and after
+the ECO, and signoff/pending is empty. `signoff run --release` ended
+SIGNOFF PASS on each configuration, and the clean `make signoff` of
+80bd13b, on a fresh clone with an empty build folder at its start, rebuilt
+every level's layout as those runs had it and gave the same verdicts and
+figures:
 
 ========= ============================ ===========================================
 Level     Run                          Verdict
 ========= ============================ ===========================================
-frl_bank  clean make signoff, dc8007b  SIGNOFF PASS (and --release on the build
-                                       of 2fa224b)
-frl_ack   same run, with the fix       SIGNOFF PASS (and --release on the build
-          stage's two rounds           of 2fa224b)
-frl_top   same run                     SIGNOFF PASS (and --release on the build
-                                       of 2fa224b)
+frl_bank  --release at 1e4efe2         SIGNOFF PASS, and in the clean make
+                                       signoff of 80bd13b
+frl_ack   --release at cdf6528         SIGNOFF PASS, and in the same clean run
+frl_top   --release at 56c1910         SIGNOFF PASS, and in the same clean run
 ========= ============================ ===========================================
 
 ================================ ========= ========= =========
 Figure                           frl_bank  frl_ack   frl_top
 ================================ ========= ========= =========
-Setup WNS at SS, both modes      +3.7 ps   +14.7 ps  +10.7 ps
-Hold WNS at FF, both modes       +6.2 ps   +10.1 ps  +2.3 ps
+Setup WNS at SS, both modes      +12.3 ps  +14.7 ps  +15.6 ps
+Hold WNS at FF, both modes       +5.1 ps   +10.1 ps  +5.8 ps
+Static IR drop, VDD and VSS      0.79%,    0.29%,    1.87%,
+                                 0.80%     0.25%     1.58%
 Detailed route violations        0         0         0
 ================================ ========= ========= =========
 
-Flat timing of the top in that run, with its partitions' netlists and
-extracted parasitics, passes at SS and FF in both modes (setup +3.7 ps at
-SS func, hold +2.3 ps at FF func). Scan flush passes on all 30 chains of
-the same build.
+The top's IR drop is fed at the 32 bumps of each rail, as the grid above
+describes. Flat timing of the top, with its partitions' netlists and
+extracted parasitics, passes at SS and FF in both modes (setup +9.5 ps at
+SS func, hold +3.7 ps at FF func, inside u_bank0's tarpit unit). Scan
+flush passes on all 30 chains of the build.
 
-After the ECO, the bank (frl_bank_eco) and the top with the ECO bank in
-all four placements (frl_top_eco) are SIGNOFF PASS in the same clean run,
-and with --release on the build of 2fa224b: setup +3.5 ps and hold +6.7 ps in
-the bank, setup +10.7 ps and hold +2.3 ps at the top, with the frozen
-tables kept. Flat timing of the ECO build passes (setup +3.5 ps, hold
-+2.3 ps), as do scan flush on its 26 chains and the four-state reset
-simulation of the patched RTL.
+After the ECO, the bank (frl_bank_eco, --release at cdb70f3) and the top
+with the ECO bank in all four placements (frl_top_eco, --release at
+56c1910) are SIGNOFF PASS, as in the same clean run: setup +5.0 ps and
+hold +5.0 ps in the bank, setup +15.6 ps and hold +5.8 ps at the top, with
+the frozen tables kept. Flat timing of the ECO build passes (setup
++5.0 ps, hold +3.5 ps), as do scan flush on its 26 chains and the
+four-state reset simulation of the patched RTL.
 
-What stays open: the top's hold at FF is thin, +2.3 ps alone and in flat
-timing. One `make signoff` from a clean checkout takes about 7 hours; the
-clean run of release 1.0 took two sittings of the same command, the
-session's end having stopped the first in the top's detailed route. The
-README lists these with the other known misses.
+Release 1.0 (dc8007b) carries the bank before the mend of the ring bucket
+write and the top's earlier grid, with its IR drop analysed with every M9
+strap held at the supply; its figures are in the README's section Release
+1.0.
+
+What stays open: one `make signoff` from a clean checkout takes longer
+than a working session, and the bank's hold at FF is +5.1 ps alone (+3.7 ps
+in flat timing). The README lists these with the other known misses.

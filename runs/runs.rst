@@ -105,6 +105,15 @@ top release, fixed   56c1910 release   +15.6  0      +5.8    0        0         
 top ECO rel., fixed  56c1910 release   +15.6  0      +5.8    0        0               Closure
 flat, fixed          56c1910 flat      +9.5   0      +3.7                             Closure
 flat ECO, fixed      56c1910 flat      +5.0   0      +3.5                             Closure
+bank, clean rel. 1.1 80bd13b signoff   +12.3  0      +5.1    0        0      4,962    Closure
+bank ECO, clean 1.1  80bd13b signoff   +5.0   0      +5.0    0        0      4,964    Closure
+ack route, clean 1.1 80bd13b route                           0                        Closure
+ack, clean rel. 1.1  80bd13b signoff   +14.7  0      +10.1   0        0      6,901    Closure
+top route, clean 1.1 80bd13b route                           0                        Closure
+top, clean rel. 1.1  80bd13b signoff   +15.6  0      +5.8    0        0               Closure
+top ECO, clean 1.1   80bd13b signoff   +15.6  0      +5.8    0        0               Closure
+flat, clean rel. 1.1 80bd13b flat      +9.5   0      +3.7                             Closure
+flat ECO, clean 1.1  80bd13b flat      +5.0   0      +3.5                             Closure
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells
@@ -132,3 +141,8 @@ violations after its last pass; the excerpt of the run is
 runs/clean_release_1.0.txt.
 The row "bench, end request" ran the bench of c47a904 on a merge with the
 RTL of 2cd004d.
+The rows at 80bd13b come from the clean make signoff of release 1.1
+(runs/closure.rst, "Clean make signoff of release 1.1"), whose stages ran
+in earlier sittings on inputs whose content equals 80bd13b's; the route
+rows count the router's violations after its last pass, and the excerpt
+of the run is runs/clean_release_1.1.txt.

@@ -11,58 +11,106 @@ hierarchically in ASAP7 for 1.06 GHz at the slow corner: four placements of
 the bank partition (frl_bank), the ACK partition (frl_ack) and the top
 (frl_top).
 
-![frl_top after routing, main at 56c1910](runs/frl_top_route.png)
+![frl_top after routing, release 1.1](runs/frl_top_route.png)
 
-Release 1.0 (tag `release-1.0`, dc8007b) is signed off at every level,
-for the frozen design and after the tarpit window ECO (section Release 1.0).
-Since then the bank's RTL has been mended so that a host's bucket write can
-no longer leave a tarpit slot that no bucket holds, or give one slot to two
-buckets, and the top's grid has been rebuilt so that the top meets its IR
-share when it is fed at its bumps. On main:
-
-- frl_bank and frl_bank_eco are laid out again, and `signoff run --release`
-  ends SIGNOFF PASS for both (runs/release_frl_bank.txt,
-  runs/release_frl_bank_eco.txt). The bank has setup +12.3 ps at SS and
-  hold +5.1 ps at FF. The ECO bank has +5.0 ps and +5.0 ps, with 16 cells
-  added and none moved, after the frozen flow's repair stage swapped three
-  cells' threshold flavour in place (runs/closure.rst, "Bank rebuilt on the
-  tarpit slot mend, and its ECO").
-- frl_ack has the netlist and layout of release 1.0, and `signoff run
-  --release` at cdf6528 ends SIGNOFF PASS with release 1.0's figures
-  (runs/release_frl_ack.txt).
-- frl_top and frl_top_eco are laid out on the mended bank with M8 bands and
-  M7 taps over the partitions (flow/top_straps.tcl), and a hold buffer
-  before each of two port registers from the top's fix stage
-  (flow/top_fix.tcl). `signoff run --release` ends SIGNOFF PASS for both at
-  56c1910 (runs/release_frl_top.txt, runs/release_frl_top_eco.txt): setup
-  +15.6 ps at SS, hold +5.8 ps at FF, and the ir check, fed at the 32 bumps
-  of each rail, 1.87% on VDD and 1.58% on VSS, inside the top's 2.0% share.
-  signoff/pending is empty.
-- The clean `make signoff` of main has not been run to its end, so release
-  1.1 is not tagged (Known misses).
+Release 1.1 (tag `release-1.1`) is signed off at every level, for
+the frozen design and after the tarpit window ECO (section Release 1.1).
+Against release 1.0 (tag `release-1.0`, dc8007b; section Release 1.0) it
+mends the bank so that a host's bucket write can no longer leave a tarpit
+slot that no bucket holds, or give one slot to two buckets, and feeds the
+top's IR analysis at its bumps, on a top grid rebuilt so that the top meets
+its IR share there. signoff/pending is empty.
 
 ## Targets and results
 
-A level rebuilt on main is given with main's runs, and every other figure is
-release 1.0's.
+Every figure is release 1.1's. The release runs are `signoff run
+--release` of frl_bank at 1e4efe2, frl_bank_eco at cdb70f3, frl_ack at
+cdf6528, frl_top and frl_top_eco at 56c1910 (runs/release_*.txt); the clean
+`make signoff` of 80bd13b rebuilt those layouts and gave the same verdicts
+and figures (runs/clean_release_1.1.txt). Release 1.0's figures, where they
+differ, follow in the same cell.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core at 943.4 ps, setup at SS | no violation | main: bank +12.3 ps (ECO +5.0 ps), ACK +14.7 ps, top +15.6 ps (ECO top +15.6 ps). Release 1.0: top +10.7 ps | main: `signoff run --release` of frl_bank at 1e4efe2, frl_bank_eco at cdb70f3, frl_ack at cdf6528, frl_top and frl_top_eco at 56c1910 (runs/release_*.txt). Release 1.0: whole runs in its clean make signoff at dc8007b |
-| Hold at FF | no violation | main: bank +5.1 ps (ECO +5.0 ps), ACK +10.1 ps, top +5.8 ps (ECO top +5.8 ps), on a scan path of the verdict queue; the two port registers behind ack_ready +8 ps after the top's fix stage. Release 1.0: top +2.3 ps | same runs |
-| ACK hold buffers | fewer than 2,000 | 1,626 inserted in all: 1,405 after the tree, 149 at global route, 63 on the guides and 9 in the fix stage (11,400 in the first pass) | stage logs of the clean make signoff at dc8007b |
-| ACK detailed route | converges, no cap on passes | at the frozen outline 0 violations after 3 h 35 min on 12 threads (24,471 after the first pass) | clean make signoff of release 1.0 at dc8007b |
-| Flat timing, both levels, extracted parasitics | no violation | main: setup +9.5 ps at SS func, hold +3.7 ps at FF func, inside u_bank0's tarpit unit (ECO build +5.0 ps and +3.5 ps). Release 1.0: +3.7 ps and +2.3 ps | scripts/flat_timing.py on the build of 56c1910 (runs/flat_timing.txt, runs/flat_timing_eco.txt) |
-| Descriptors per 1,000 cycles | at least 1000 | 1000 | bench workload in the whole runs of the clean make signoff at dc8007b |
-| Descriptor-to-verdict latency | at most 16 cycles without contention | 14 for all 500 descriptors of pass, drop and tarpit traffic; behind forced lane cycles at most 17 (Known misses) | scripts/latency.py on the RTL of cc9d29d; bench tarpit_slots run in the bank's release run at 1e4efe2 |
-| ACK lane interval | at most 8 cycles | 8.0 (one lane) | same runs |
-| Coverage, lines and branches | at least 90% | 100% and 100% at the bank, the ACK partition and the top: no point uncovered, and the bank arbiter's unreachable counter saturation points and the ACK egress's one-lane wrap left out with their reasons | the release runs above |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | main: bank 29 and 18 (ECO bank 29 and 18), ACK 30 and 18, top 30 and 19 (ECO top 30 and 19) | the release runs above |
-| Scan flush, every chain of the routed netlists | all pass | main: the bank's 4 chains, the ECO bank's 4, the top's 22 (with the 4 ACK chains) and the ECO top's 22 pass | scripts/scan_flush.py: bank and ECO bank on the builds of cc9d29d, top and ECO top on the build of 56c1910 |
-| No control output unknown after reset | none | none of 14, on main's RTL and on the patched RTL | scripts/reset_x_sim.py on the RTL of cc9d29d |
-| Static IR drop | 1.0% a partition, 2.0% top, 3% in all | main: bank 0.79% and 0.80% (VDD, VSS), ACK 0.29% and 0.25%, top fed at its 32 bumps a rail 1.87% and 1.58% (ECO top the same); bank and top added 2.67% and 2.37% | the runs above and scripts/check_targets.py on the build of 56c1910 |
-| DRC and LVS | clean | main: bank, ECO bank, ACK and top clean (ECO top clean) | runs above |
-| Die and partitions | die 77,530 um2, bank 9,237 um2, ACK 17,425 um2 | die 77,529 um2; bank 9,236.8 um2; ACK 17,425 um2 (goals pass) | whole runs in the clean make signoff at dc8007b |
+| clk_core at 943.4 ps, setup at SS | no violation | bank +12.3 ps (ECO +5.0 ps), ACK +14.7 ps, top +15.6 ps (ECO top +15.6 ps). Release 1.0: bank +3.7 ps, top +10.7 ps | the release runs, and the whole runs of the clean make signoff of 80bd13b |
+| Hold at FF | no violation | bank +5.1 ps (ECO +5.0 ps), ACK +10.1 ps, top +5.8 ps (ECO top +5.8 ps), on a scan path of the verdict queue; the two port registers behind ack_ready +8 ps after the top's fix stage. Release 1.0: bank +6.2 ps, top +2.3 ps | same runs |
+| ACK hold buffers | fewer than 2,000 | 1,626 inserted in all: 1,405 after the tree, 149 at global route, 63 on the guides and 9 in the fix stage (11,400 in the first pass) | stage logs of the clean make signoff of 80bd13b |
+| ACK detailed route | converges, no cap on passes | at the frozen outline 0 violations after 3 h 24 min on 12 threads (24,471 after the first pass) | same run |
+| Flat timing, both levels, extracted parasitics | no violation | setup +9.5 ps at SS func, hold +3.7 ps at FF func, inside u_bank0's tarpit unit (ECO build +5.0 ps and +3.5 ps). Release 1.0: +3.7 ps and +2.3 ps | scripts/flat_timing.py on the build of 56c1910 (runs/flat_timing.txt, runs/flat_timing_eco.txt) and in the clean make signoff of 80bd13b |
+| Descriptors per 1,000 cycles | at least 1000 | 1000 | bench workload in the release runs and the clean make signoff's whole runs |
+| Descriptor-to-verdict latency | at most 16 cycles without contention | 14 for all 500 descriptors of pass, drop and tarpit traffic; behind forced lane cycles at most 17 (Known misses) | scripts/latency.py in the clean make signoff of 80bd13b; bench tarpit_slots run in the bank's release run at 1e4efe2 |
+| ACK lane interval | at most 8 cycles | 8.0 (one lane) | the release runs |
+| Coverage, lines and branches | at least 90% | 100% and 100% at the bank, the ACK partition and the top: no point uncovered, and the bank arbiter's unreachable counter saturation points and the ACK egress's one-lane wrap left out with their reasons | the release runs |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | bank 29 and 18 (ECO bank 29 and 18), ACK 30 and 18, top 30 and 19 (ECO top 30 and 19) | the release runs |
+| Scan flush, every chain of the routed netlists | all pass | the bank's 4 chains, the ECO bank's 4, the ACK partition's 4, the top's 22 (with the 4 ACK chains) and the ECO top's 22 pass | scripts/scan_flush.py in the clean make signoff of 80bd13b |
+| No control output unknown after reset | none | none of 14, on the RTL and on the patched RTL | scripts/reset_x_sim.py in the clean make signoff of 80bd13b |
+| Static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.79% and 0.80% (VDD, VSS), ACK 0.29% and 0.25%, top fed at its 32 bumps a rail 1.87% and 1.58% (ECO top the same); bank and top added 2.67% and 2.37%. Release 1.0, with every M9 strap of the top held at the supply: 1.78% and 1.54% added | the release runs, and scripts/check_targets.py in the clean make signoff of 80bd13b |
+| DRC and LVS | clean | bank, ECO bank, ACK, top and ECO top clean | the release runs |
+| Die and partitions | die 77,530 um2, bank 9,237 um2, ACK 17,425 um2 | die 77,529 um2; bank 9,236.8 um2; ACK 17,425 um2 (goals pass) | the release runs |
+
+## Release 1.1
+
+Release 1.1 is the commit tagged `release-1.1`. It differs from
+80bd13b only in the README, doc/integration.rst and runs/, and its figures
+come from the release runs named under Targets and results and from the
+clean `make signoff` of 80bd13b (runs/clean_release_1.1.txt), which
+rebuilt every level's layout as those runs had it and gave the same
+verdicts and figures.
+
+- Changes from release 1.0, each for a failing case or a report:
+  - The bank (46061b3, 27eaf7f, 44e00a1): a ring bucket write keeps the
+    lane's tarpit flag and slot, so it can clear the flag but never set it
+    and never changes the slot field; a write that clears a set flag ends
+    the connection through the tarpit unit's end request, which releases
+    the slot exactly once and leaves alone a slot that another bucket has
+    taken since. The interface
+    specification (Where requests meet, and the bucket command) states the
+    rule, and the bench's tarpit_slots run holds both failing cases.
+  - The bench (591609e): assertions are off until the first core reset,
+    since a gate-level run starts its registers at random values; `make
+    tarpit-assertion` shows the tarpit unit's end request assertion
+    stopping a run.
+  - The top (cdf6528, 56c1910): M8 bands between the partitions' supply
+    pin pairs with M7 taps to each pin's middle (flow/top_straps.tcl); the
+    ir check of frl_top and frl_top_eco fed at the 32 bumps of each rail
+    (signoff/frl_top_bumps.toml, `make bumps`); 20 ps of extra input hold
+    margin in the tree and route repairs; a fix stage that times hold at
+    FF as sign-off does and put a hold buffer before each of two port
+    registers behind ack_ready (flow/top_fix.tcl).
+  - frl_ack keeps release 1.0's netlist and layout.
+- Signed off, `signoff run --release` SIGNOFF PASS: frl_bank, frl_ack and
+  frl_top for the frozen design, frl_bank_eco and frl_top_eco after the
+  tarpit window ECO, the ECO bank on the new frozen bank with 16 cells
+  added and none moved. signoff/pending is empty.
+- The project's own checks pass on the frozen and the ECO build: flat
+  timing, scan flush, the four-state reset simulation, the targets check,
+  the latency check and the tarpit unit's assertion, each also failing on
+  its bad input.
+- The clean `make signoff` of 80bd13b (`make -k -j3 signoff` on a fresh
+  clone, with an empty build folder at its start) ended with exit status 0
+  in its last sitting: SIGNOFF PASS for frl_bank, frl_ack, frl_top,
+  frl_bank_eco and frl_top_eco, and every check of the project's own
+  passing on both builds. It took six sittings on one clone and build
+  folder, brought from cfbf172 to 80bd13b by `git pull`, each of the same
+  command but the second (`make -k signoff-frl_ack`): the session's end
+  stopped the first and the third, and the out-of-memory killer the
+  second, each in the ACK partition's detailed route or fix stage; the
+  fourth built the rest and ran every whole run and check; the fifth, run
+  again to keep make's exit status, found the frozen and the ECO top's
+  scan flush sharing one folder at once and was stopped, and 80bd13b gave
+  the ECO build's flushes their own; the sixth, with every stage up to
+  date, ran the whole runs and checks again. Every stage's layout equals
+  that of the build on which the release runs were made (runs/closure.rst,
+  "Clean make signoff of release 1.1").
+- Open at the release: signoff's lock check reads not applicable in the
+  clean clone, which has no copy of the specification's lock beside it;
+  the release runs, on the same limits files, passed it. The Known misses
+  below hold for this release.
+- To rebuild: `make signoff` from a clean checkout with an empty build
+  folder builds and signs off every level, the ECO after the frozen design,
+  and runs the project's own checks; `make handoff` then collects the
+  views. It takes about 7.5 hours as one run on this machine, of which the ACK
+  partition's detailed route is 3 h 24 min on 12 threads.
 
 ## Release 1.0
 
@@ -107,13 +155,6 @@ unchanged.
 
 ## Known misses
 
-- The clean `make signoff` of main has not been run to its end, so release
-  1.1 is not tagged. A run of it on a fresh clone, started at cfbf172 and
-  brought to each later commit with its build folder kept, has built and
-  signed off the bank and the ECO bank; its ACK partition was in detailed
-  route (3.5 hours on 12 threads) when this status was written, and its top
-  stages, the top's and the ECO's whole runs and the checks are still to
-  come.
 - The flow's timing sessions from global route on (global route, the ACK
   partition's repair on its guides, repair, final's report, abstract, the
   ACK partition's fix stage and eco/top_eco.tcl), the top's fix stage
@@ -133,13 +174,17 @@ unchanged.
   of it (seen for frl_ack). The whole runs of record ran after the
   partitions' runs and count each partition with the power of its run.
 - One `make signoff` from a clean checkout with an empty build folder takes
-  about 7 hours, of which the ACK partition's detailed route is 3.5 to 4.5
+  about 7.5 hours, of which the ACK partition's detailed route is 3.5 to 4.5
   hours on 12 threads (its wire per area is 2.2 times the bank's, set by
   the job entries' read and write structure; runs/closure.rst, "ACK
-  partition's detailed route time"). The clean run of release 1.0 took two
-  sittings of the same command on the same clone and build folder; stage
-  stamps are keyed on content, so the second kept every stage that the
-  first finished and ran the stopped one again.
+  partition's detailed route time"), longer than a working session. The
+  clean runs of release 1.0 and 1.1 each took more than one sitting of the
+  same command on the same clone and build folder; stage stamps are keyed
+  on content, so a sitting keeps every stage that an earlier one finished
+  on the same inputs and runs a stopped one again. The ACK partition's
+  detailed route peaks at 22 GB, so nothing large may run beside it on
+  this machine's 47 GB: once, beside the top's fix stage and two timing
+  sessions, the out-of-memory killer stopped it.
 - Six mutants survive the bench (runs/bench_mutants.rst, "Survivors"):
   in the bank the tarpit macro's enable and the RST term of the
   retransmission test, whose effects no output of the top shows, and the
@@ -190,12 +235,17 @@ inputs (scripts, constraints, the previous database) has changed, so a run
 restarts from the stage whose inputs changed. The stages are `make
 synth-NAME`, `floorplan-NAME`, `place-NAME`, `cts-NAME`, `grt-NAME`,
 `route-NAME`, `repair-NAME`, `final-NAME` and `abstract-NAME` for NAME in
-frl_bank, frl_ack and frl_top, and `fix-frl_ack` between the ACK
-partition's repair and final stages. Every stage runs at a fixed thread count (4;
-the detailed router and the repair stage 7 on the bank, 12 on the ACK
-partition and the top),
-and a stage run again on the same inputs gives the same database, so a
-stage whose inputs are unchanged in content is skipped.
+frl_bank, frl_ack and frl_top, and `fix-frl_ack` and `fix-frl_top`
+between the repair and final stages of the ACK partition and the top.
+Every stage runs at a fixed thread count (4; the detailed router and the
+repair stage 7 on the bank, 12 on the ACK partition and the top), and a
+stage run again on the same inputs gives the same layout, so a stage whose
+inputs are unchanged in content is skipped. The layout is the same, not
+always the file: the global route stage's database, and the ACK
+partition's databases after it, can differ in their bytes while the DEF
+written from them is the same, and then the stages after them run again
+to the same result (runs/closure.rst, "Clean make signoff of release
+1.1").
 
 | Stage | Database | What it does |
 |---|---|---|
@@ -220,8 +270,8 @@ The hand-off views of a level are build/NAME/6_final.gds, 6_final.v,
 NAME.spef, 6_final.func.sdc, 6_final.shift.sdc, NAME.lef and
 NAME.{ss,tt,ff}.lib. `make handoff` collects them into build/handoff/frozen
 and `make handoff-eco` the ECO's set into build/handoff/eco, each with a
-manifest of checksums (scripts/manifest.py; 27 files a set on the build of
-2fa224b), and doc/integration.rst
+manifest of checksums (scripts/manifest.py; 27 files a set in the clean
+run of 80bd13b), and doc/integration.rst
 describes them for chip integration. The tarpit window ECO is kept as
 patches in eco/ (see eco/README.rst); `make eco-src` applies them to a copy
 of the checkout and `make eco-bench` runs the bench, mutants and coverage on
@@ -275,7 +325,7 @@ to the floorplan and scan targets with `scripts/check_floorplan.py`, and runs
 the four-state reset simulation, the latency check and the target check's
 bad case, and the tarpit unit's assertion on its own (`make
 tarpit-assertion`). `.ci/run` calls it on a clean checkout. `make -k signoff` is the
-full build and sign-off (see Flow); it runs outside CI and takes over six
-hours on 15 cores, most of them in the ACK partition's detailed route (4 h
-32 min on 12 threads). It builds and signs off the ECO (signoff-eco,
+full build and sign-off (see Flow); it runs outside CI and takes about 7.5
+hours on 15 cores, most of them in the ACK partition's detailed route (3.5
+to 4.5 hours on 12 threads). It builds and signs off the ECO (signoff-eco,
 eco-checks) after the frozen levels.
