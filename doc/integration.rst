@@ -260,7 +260,7 @@ the 3%, and each level is inside its share.
 Sign-off status
 ---------------
 
-Release 1.1 is signed off at every level, for the frozen design and after
+Release 1.1 (ee3912e) is signed off at every level, for the frozen design and after
 the ECO, and signoff/pending is empty. `signoff run --release` ended
 SIGNOFF PASS on each configuration, and the clean `make signoff` of
 80bd13b, on a fresh clone with an empty build folder at its start, rebuilt

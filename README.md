@@ -13,8 +13,8 @@ the bank partition (frl_bank), the ACK partition (frl_ack) and the top
 
 ![frl_top after routing, release 1.1](runs/frl_top_route.png)
 
-Release 1.1 (tag `release-1.1`) is signed off at every level, for
-the frozen design and after the tarpit window ECO (section Release 1.1).
+Release 1.1 (tag `release-1.1`, ee3912e) is signed off at every level,
+for the frozen design and after the tarpit window ECO (section Release 1.1).
 Against release 1.0 (tag `release-1.0`, dc8007b; section Release 1.0) it
 mends the bank so that a host's bucket write can no longer leave a tarpit
 slot that no bucket holds, or give one slot to two buckets, and feeds the
@@ -50,7 +50,7 @@ differ, follow in the same cell.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `release-1.1`. It differs from
+Release 1.1 is the commit tagged `release-1.1` (ee3912e). It differs from
 80bd13b only in the README, doc/integration.rst and runs/, and its figures
 come from the release runs named under Targets and results and from the
 clean `make signoff` of 80bd13b (runs/clean_release_1.1.txt), which
