@@ -361,7 +361,10 @@ and changes nothing.
 
 Each node holds one access at a time. A write or read that reaches a node
 whose access has not finished returns busy and is dropped. A result frame
-never disturbs an access.
+never disturbs an access. Its status and its data both describe the access
+as it stands in the clk_ring cycle in which byte 1 passes the node, so a
+result frame whose byte 1 arrives in the first cycle after a read has
+finished reports done with the read's data.
 
 The crossing into clk_core is a four-phase request and acknowledge handshake
 with held data. Both ends are cleared by either reset: each node synchronises

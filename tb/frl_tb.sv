@@ -2468,6 +2468,108 @@ module frl_tb;
              TRIALS);
   endtask
 
+  // Result frames that meet the end of a read. With the clocks at a fixed phase, a read on an idle node ends in the
+  // same clk_ring cycle after its frame every time. Each trial posts the read, then 0 to 8 idle cycles and result
+  // frames back to back, so over nine trials byte 1 of one result frame arrives in the first cycle after the read
+  // has ended. That frame is the first to report done, one frame earlier than with one idle cycle fewer, and it
+  // must carry the read's data like every later one.
+  task automatic result_edge_checks();
+    localparam int PHASES = 2;
+    localparam int GAPS = 9;
+    localparam int TRAIN = 4;
+    logic [15:0] address;
+    logic [31:0] saved;
+    logic [31:0] expected;
+    logic [63:0] read_frame;
+    logic [63:0] frames [$];
+    logic [63:0] returned;
+    int          count;
+    bit          exempt;
+    int          serial;
+    int          first;
+    int          status;
+    int          first_done;
+    int          previous_done;
+    int          meetings;
+    real         phase;
+
+    for (int hop = 0; hop < 6; hop++) begin
+      if (hop == HOP_TOP)
+        address = CONTROL;
+      else if (hop == HOP_ACK)
+        address = JOB_TIMEOUT;
+      else
+        address = BUCKET_LOW;
+      ring_read(hop, address, saved);
+      expected = saved;
+      if (hop != HOP_TOP && hop != HOP_ACK) begin
+        expected = {8'ha0 + 8'(hop), 24'h5a3c96};
+        ring_write(hop, address, expected);
+      end
+      if (expected == 32'h0)
+        fail($sformatf("hop %0d address %04h reads 0, so a result frame's data can't tell done from pending", hop,
+                       address));
+
+      meetings = 0;
+      for (int p = 0; p < PHASES; p++) begin
+        phase = period_ns * p / PHASES;
+        previous_done = -1;
+        for (int gap = 0; gap < GAPS; gap++) begin
+          // a clk_ring edge at this phase of clk_core
+          do
+            @(posedge clk_ring);
+          while ($realtime - core_edge_time < phase || $realtime - core_edge_time >= phase + period_ns / 32.0);
+
+          read_frame = make_frame(hop, COMMAND_READ, address, 32'h0);
+          frames.delete();
+          for (int f = 0; f < TRAIN; f++)
+            frames.push_back(make_frame(hop, COMMAND_RESULT, address, 32'h0));
+          u_ring.send('{read_frame}, serial);
+          u_ring.send_idle(gap);
+          u_ring.send(frames, first);
+
+          u_ring.collect(serial, returned, count, exempt);
+          status = check_return(read_frame, returned, count, exempt);
+          if (status != STATUS_ACCEPTED)
+            fail($sformatf("hop %0d: read ahead of a result train came back with status %0d", hop, status));
+          first_done = TRAIN;
+          for (int f = 0; f < TRAIN; f++) begin
+            u_ring.collect(first + f, returned, count, exempt);
+            status = check_return(frames[f], returned, count, exempt);
+            if (status == STATUS_DONE) begin
+              if (first_done == TRAIN)
+                first_done = f;
+              if (returned[31:0] !== expected)
+                fail($sformatf("hop %0d, %0d idle cycles: result frame %0d reported done with data %08h, read %08h",
+                               hop, gap, f, returned[31:0], expected));
+            end else if (status == STATUS_PENDING) begin
+              if (first_done < TRAIN)
+                fail($sformatf("hop %0d, %0d idle cycles: result frame %0d reported pending after frame %0d was done",
+                               hop, gap, f, first_done));
+              else if (returned[31:0] !== 32'h0)
+                fail($sformatf("hop %0d, %0d idle cycles: result frame %0d reported pending with data %08h", hop,
+                               gap, f, returned[31:0]));
+            end else begin
+              fail($sformatf("hop %0d, %0d idle cycles: result frame %0d of a read came back with status %0d", hop,
+                             gap, f, status));
+            end
+          end
+          if (first_done == TRAIN)
+            fail($sformatf("hop %0d, %0d idle cycles: the read had not finished by the last of %0d result frames", hop,
+                           gap, TRAIN));
+          if (previous_done >= 0 && first_done < previous_done)
+            meetings++;
+          previous_done = first_done;
+        end
+      end
+      $display("ring_busy: hop %0d, result byte 1 met the end of a read in %0d of %0d phases", hop, meetings, PHASES);
+      if (meetings == 0)
+        fail($sformatf("hop %0d: no trial put byte 1 of a result frame in the first cycle after a read had ended", hop));
+      if (hop != HOP_TOP && hop != HOP_ACK)
+        ring_write(hop, address, saved);
+    end
+  endtask
+
   // Every register's reset value, its writable bits, unused addresses and malformed frames
   typedef struct {
     int          hop;
@@ -3875,6 +3977,7 @@ module frl_tb;
       "ring_busy": begin
         ring_busy_checks();
         reset_ring_waiting_command_check();
+        result_edge_checks();
       end
       default: directed_part = 0;
     endcase

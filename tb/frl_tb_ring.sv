@@ -162,6 +162,12 @@ module frl_tb_ring (
     end
   endfunction
 
+  // Queue cycles with valid 0
+  function automatic void send_idle(int cycles);
+    repeat (cycles)
+      transmit.push_back('{valid: 0, data: 8'h00, frame: -1, index: 0, last: 0});
+  endfunction
+
   // True once the last byte of the frame has been taken by the ring
   function automatic bit frame_sent(int frame);
     return frame_last_edge.exists(frame) && cycle > frame_last_edge[frame];
