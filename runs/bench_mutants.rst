@@ -420,3 +420,92 @@ The bench reads two things that the specification leaves open. A bucket
 that has never held a slot reads slot 0 after the initialisation sweep, and
 a bucket keeps its old slot number, with the flag clear, after a release or
 an end.
+
+Result frames that meet the end of a read
+-----------------------------------------
+
+A node answers a result frame from the cycle in which byte 1 passes it.
+The status comes from request and done in that cycle, and at the same edge
+reply_done takes done, which chooses between the read's data and 0 for
+bytes 4 to 7 (rtl/frl_ring_node.sv, the reply_done register). A node that
+took reply_done at byte 0 instead, one line changed, passed all twelve runs
+of commit 38a71e0. The two differ only when a read finishes at the edge
+between byte 0 and byte 1 of a result frame for that node. The frame then
+reports done with data 0, or, when the core side closes at that edge,
+failed with the old data.
+
+No run of the bench put a result frame there. On an idle node a read
+finishes four clk_ring cycles after byte 7 of its frame has passed the
+node. The ring accesses poll with exchanges, so the first result frame
+follows the read frame at once, and its byte 1 passes two cycles after
+byte 7, before the read can finish. The next result frame can only leave
+the host once the whole exchange has come back, at least 15 cycles later.
+
+The ring_busy run now checks this at each of the six hops, after its
+other directed parts. Each trial starts at a clk_ring edge within 1/32 of
+a clk_core period of a chosen phase (0 and one half), posts a read, then
+sends 0 to 8 idle cycles and four result frames back to back. The top
+reads CONTROL, the ACK partition JOB_TIMEOUT, and the banks BUCKET_LOW
+after a write of a pattern whose bytes are all nonzero. Every result
+frame must report pending with data 0 or done with the read's data, and
+none pending after one has reported done. At one phase the read on an
+idle node finishes in the same cycle in every trial, so as the idle
+cycles grow, the first frame to report done moves one frame earlier
+exactly once, in the trial whose byte 1 arrives in the first cycle after
+the read has finished. Each hop must show such a trial.
+
+============================== ========================= =========================
+ring_busy                      Commit 38a71e0            Commit 162708d
+============================== ========================= =========================
+Simulated, wall time           74 us, 1.6 s              132 us, 2.9 s
+Trials meeting the end         not run                   2 of 2 phases at each hop,
+                                                         with 2 idle cycles
+Node taking reply_done at      passes                    fails at every hop
+byte 0
+============================== ========================= =========================
+
+With the fault, the trial with two idle cycles returns done with data 0
+at every hop and phase, and the run stops after eight failures. From
+``signoff run signoff/frl_top.toml --only design,bench`` on a clone of
+162708d with that one line changed, ring_busy alone fails::
+
+   fail run/test=ring_busy: BENCH FAIL ring_busy at 72167217 (cycle 76448): hop 0, 2 idle cycles: result frame 0 reported done with data 00000000, read 00000001
+
+The check that some trial meets the end of the read failed as it should
+on a scratch copy of the bench with only the first two idle counts, where
+no trial does (``hop 0: no trial put byte 1 of a result frame in the
+first cycle after a read had ended``, at every hop).
+
+``signoff run -j 4 signoff/NAME.toml --only
+lock,design,bench,mutants,coverage`` on 162708d at the three levels gave
+the counts of the release runs: bank 29 of 30 and 18 of 20, ACK 30 of 30
+and 18 of 20, top 30 of 30 and 19 of 20, with 100% of lines and branches,
+the same survivors, and the workload's figures unchanged (1000
+descriptors per 1,000 cycles, 14 cycles, 8.0, 44,355 cycles). The three
+ran side by side with a build of the layouts, and the twelve runs took
+32.3 s (top), 37.4 s (bank) and 40.8 s (ACK) of simulation; the ACK
+partition's run noted that over 40 s makes gate-level simulation and
+mutants slow. The top's runs took 27.9 s alone on 38a71e0, and ring_busy
+adds about 1.3 s.
+
+``make eco-bench`` applied every ECO patch with no fuzz, and the ECO bank
+and the ECO top passed their bench and coverage, with 29 of 30 and 18 of
+20 mutants for the ECO bank and 30 of 30 and 19 of 20 for the ECO top, as
+in the release runs. In a first run the ECO bank caught 28 of 30: the
+proof that its mutant 8 (the crossing's 'waiting && reg_done') changes no
+output did not finish while a layout build loaded every core, and the
+mutant counted as a survivor. Run again, the proof finished and the
+mutant was replaced, as in the frozen bank's run.
+
+A clean build of 162708d (``make -k -j3 signoff`` on a fresh clone) ran
+the bank's whole sign-off with the new bench: SIGNOFF PASS, gate-level
+simulation 24 of 24 on the synthesised and the final netlists (the bank
+netlist in all four placements), setup +12.3 ps and hold +5.1 ps, the
+release run's figures (runs/clean_162708d.txt). Its lock check read not
+applicable, since the clone has no copy of the specification's lock beside
+it.
+
+Not run: gate-level simulation of the new trials on the ACK partition's
+and the top's netlists, and those levels' whole sign-off runs with the new
+bench, which need their layouts built again (the ACK partition's detailed
+route alone takes 3.5 to 4.5 hours).

@@ -114,6 +114,8 @@ top, clean rel. 1.1  80bd13b signoff   +15.6  0      +5.8    0        0         
 top ECO, clean 1.1   80bd13b signoff   +15.6  0      +5.8    0        0               Closure
 flat, clean rel. 1.1 80bd13b flat      +9.5   0      +3.7                             Closure
 flat ECO, clean 1.1  80bd13b flat      +5.0   0      +3.5                             Closure
+bench, result edge   162708d RTL bench                                                 Bench and mutants
+bank, clean 162708d  162708d signoff   +12.3  0      +5.1    0        0      4,962    Bench and mutants
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells

@@ -21,6 +21,14 @@ slot that no bucket holds, or give one slot to two buckets, and feeds the
 top's IR analysis at its bumps, on a top grid rebuilt so that the top meets
 its IR share there. signoff/pending is empty.
 
+Main after release 1.1 adds one bench check (162708d): the ring_busy run
+sends result frames whose byte 1 meets the end of a read at every node
+(runs/bench_mutants.rst, "Result frames that meet the end of a read"). The
+RTL, constraints and flow are release 1.1's, and so are the layouts. The
+check runs in CI's bench, mutants and coverage at every level, and the
+bank's whole sign-off run with it passed in a clean build of 162708d; it
+has not run on the ACK partition's or the top's netlists (Known misses).
+
 ## Targets and results
 
 Every figure is release 1.1's. The release runs are `signoff run
@@ -185,6 +193,13 @@ unchanged.
   detailed route peaks at 22 GB, so nothing large may run beside it on
   this machine's 47 GB: once, beside the top's fix stage and two timing
   sessions, the out-of-memory killer stopped it.
+- The ring_busy run's result frame trials (162708d) have not run in
+  gate-level simulation on the ACK partition's or the top's netlists, nor
+  in those levels' whole `signoff run`. Both need the layouts, which this
+  machine did not hold, and a clean build takes about 7.5 hours. They ran
+  on the RTL at every level (bench, mutants and coverage), in the ECO's
+  bench, and in the bank's whole run of a clean build of 162708d (SIGNOFF
+  PASS, gate-level simulation 24 of 24).
 - Six mutants survive the bench (runs/bench_mutants.rst, "Survivors"):
   in the bank the tarpit macro's enable and the RST term of the
   retransmission test, whose effects no output of the top shows, and the
