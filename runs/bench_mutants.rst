@@ -498,12 +498,21 @@ mutant counted as a survivor. Run again, the proof finished and the
 mutant was replaced, as in the frozen bank's run.
 
 A clean build of 162708d (``make -k -j3 signoff`` on a fresh clone) ran
-the bank's whole sign-off with the new bench: SIGNOFF PASS, gate-level
-simulation 24 of 24 on the synthesised and the final netlists (the bank
-netlist in all four placements), setup +12.3 ps and hold +5.1 ps, the
-release run's figures (runs/clean_162708d.txt). Its lock check read not
-applicable, since the clone has no copy of the specification's lock beside
-it.
+the bank's and the ECO bank's whole sign-off with the new bench. Both
+ended SIGNOFF PASS with the release runs' figures (runs/clean_162708d.txt):
+
+============ ======== ==================== ======== ======= ========== ===
+Level        gatesim  Mutants              Setup    Hold    Router     DRC
+============ ======== ==================== ======== ======= ========== ===
+frl_bank     24 of 24 29 of 30, 18 of 20   +12.3 ps +5.1 ps 0          0
+frl_bank_eco 24 of 24 29 of 30, 18 of 20   +5.0 ps  +5.0 ps 0          0
+============ ======== ==================== ======== ======= ========== ===
+
+Router counts the detailed router's violations, DRC the deck's markers.
+Gate-level simulation ran every run on the synthesised and the final
+netlists, with the bank netlist in all four placements. The lock check
+read not applicable, since the clone has no copy of the specification's
+lock beside it.
 
 Not run: gate-level simulation of the new trials on the ACK partition's
 and the top's netlists, and those levels' whole sign-off runs with the new

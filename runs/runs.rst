@@ -116,6 +116,7 @@ flat, clean rel. 1.1 80bd13b flat      +9.5   0      +3.7                       
 flat ECO, clean 1.1  80bd13b flat      +5.0   0      +3.5                             Closure
 bench, result edge   162708d RTL bench                                                 Bench and mutants
 bank, clean 162708d  162708d signoff   +12.3  0      +5.1    0        0      4,962    Bench and mutants
+bank ECO, 162708d    162708d signoff   +5.0   0      +5.0    0        0      4,964    Bench and mutants
 ==================== ======= ========= ====== ====== ======= ======== ====== ======== ===================
 
 Synthesis rows have ideal clocks and no wires; area there is standard cells

@@ -26,8 +26,9 @@ sends result frames whose byte 1 meets the end of a read at every node
 (runs/bench_mutants.rst, "Result frames that meet the end of a read"). The
 RTL, constraints and flow are release 1.1's, and so are the layouts. The
 check runs in CI's bench, mutants and coverage at every level, and the
-bank's whole sign-off run with it passed in a clean build of 162708d; it
-has not run on the ACK partition's or the top's netlists (Known misses).
+bank's and the ECO bank's whole sign-off runs with it passed in a clean
+build of 162708d; it has not run on the ACK partition's or the top's
+netlists (Known misses).
 
 ## Targets and results
 
@@ -198,8 +199,8 @@ unchanged.
   in those levels' whole `signoff run`. Both need the layouts, which this
   machine did not hold, and a clean build takes about 7.5 hours. They ran
   on the RTL at every level (bench, mutants and coverage), in the ECO's
-  bench, and in the bank's whole run of a clean build of 162708d (SIGNOFF
-  PASS, gate-level simulation 24 of 24).
+  bench, and in the bank's and the ECO bank's whole runs of a clean build
+  of 162708d (SIGNOFF PASS, gate-level simulation 24 of 24 each).
 - Six mutants survive the bench (runs/bench_mutants.rst, "Survivors"):
   in the bank the tarpit macro's enable and the RST term of the
   retransmission test, whose effects no output of the top shows, and the
