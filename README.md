@@ -201,6 +201,10 @@ unchanged.
   on the RTL at every level (bench, mutants and coverage), in the ECO's
   bench, and in the bank's and the ECO bank's whole runs of a clean build
   of 162708d (SIGNOFF PASS, gate-level simulation 24 of 24 each).
+- `make signoff` needs FLOW_HOME in the environment. The flow scripts read
+  it from there, and the Makefile's default (/opt/orfs/flow) is not
+  exported, so from a shell without it the floorplan stage stops at once
+  (`can't read "::env(FLOW_HOME)"`). .ci/run exports it.
 - Six mutants survive the bench (runs/bench_mutants.rst, "Survivors"):
   in the bank the tarpit macro's enable and the RST term of the
   retransmission test, whose effects no output of the top shows, and the
